@@ -216,7 +216,7 @@ Readout reads the same word from all eight banks in one cycle, which gives 16 po
 Memories
 ========
 
-The eight banks are ``fakeregfile_128x64`` macros of ASAP7, 8.36 x 33.6 um, with one read port and one write port on separate clock pins and a per-bit write mask. Both clock pins of a bank are on the slice clock. Their pins lie on one long edge on M4, and M1 to M4 are blocked over the macro. The kit ships only a typical Liberty view, so the macro is timed with a 10% derate. Clock to output is then 240 ps, and setup and hold are 55 ps.
+The eight banks are ``fakeregfile_128x64`` macros of ASAP7, 8.36 x 33.6 um, with one read port and one write port on separate clock pins and a per-bit write mask. Both clock pins of a bank are on the slice clock. Their pins lie on one long edge on M4, and M1 to M4 are blocked over the macro. The kit ships only a typical Liberty view, so the macro is timed with a 10% derate. Clock to output is then 240 ps, and setup and hold are 50 ps.
 
 The project simulates the banks with its own model (``fakeregfile_128x64`` in ``rtl/models``), which has the macro's real ports: ``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``, ``wclk``, ``wen_in``, ``waddr_in``, ``wdata_in`` and ``wmask_in``. Enables and mask bits are active high. A read returns the word as it was before any write on the same edge.
 
