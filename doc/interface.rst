@@ -306,7 +306,7 @@ Commands
 
 A write takes effect at the ``clk_reg`` edge at which BVALID rises. A CTRL command is then seen by the core at the next rising edge of ``clk``, 889 ps later. Bits written as 0 do nothing, and APPLY and FLUSH written together both act.
 
-FLUSH ends the current timestep without an atom that carries ``atom_last``. It acts only in ACCUMULATE and is ignored in every other state. Every atom accepted at or before the edge at which the core sees FLUSH belongs to the timestep. If the input buffer holds atoms, the youngest of them is marked last and the timestep ends when it leaves the buffer. If the buffer is empty, ACCUMULATE ends at once, and DRAIN waits for the atoms already in the datapath. A FLUSH with no atoms in the timestep gives a full stream of zero beats. ``atom_ready`` may be low for a few cycles after FLUSH is seen. Atoms accepted after that edge belong to the next timestep.
+FLUSH ends the current timestep without an atom that carries ``atom_last``. It acts only in ACCUMULATE and is ignored in every other state. It is also ignored while an atom with ``atom_last`` is still in the input buffer or leaves it on the edge at which the core sees FLUSH, because that atom already ends the timestep. Otherwise every atom accepted at or before the edge at which the core sees FLUSH belongs to the timestep. If the input buffer holds atoms, the youngest of them is marked last and the timestep ends when it leaves the buffer. If the buffer is empty, ACCUMULATE ends at once, and DRAIN waits for the atoms already in the datapath. A FLUSH with no atoms in the timestep gives a full stream of zero beats. ``atom_ready`` may be low for a few cycles after FLUSH is seen. Atoms accepted after that edge belong to the next timestep.
 
 Access outcomes
 ---------------
@@ -335,7 +335,7 @@ The outcome wherever two requests meet on one register, port or resource is give
      - the set stays pending and is loaded when the next ACCUMULATE starts
    * - APPLY during CLEAR or IDLE
      - the set stays pending; ACCUMULATE starts with it once CLEAR has ended
-   * - FLUSH outside ACCUMULATE
+   * - FLUSH outside ACCUMULATE, or while an atom with ``atom_last`` waits in the input buffer
      - ignored
    * - FLUSH with no atoms
      - a full mesh of zeros is streamed out

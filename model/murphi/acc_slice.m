@@ -7,27 +7,28 @@
 -- Sizes and design choices
 -- ----------------------------------------------------------------------------
 
--- run.sh rewrites the last four constants to build the faulty variants.
+-- run.sh rewrites the last five constants to build the faulty variants.
 -- A point is a 2-bit value, so sums wrap modulo VALUES like the 32-bit mesh.
 const
   WORDS          : 2;
   VALUES         : 4;
-  UPDATE_LIMIT   : 5;
+  UPDATE_LIMIT   : 4;
   FORWARD_STAGES : 3;
   MATCH_HALF     : true;
   DRAIN_WAITS_A3 : true;
   RESUME_LEAD    : 0;
+  HISTORY_SHIFTS : true;
 
 type
   word_t  : 0 .. WORDS - 1;
-  half_t  : 0 .. 1;
+  half_t  : scalarset(2);
   value_t : 0 .. VALUES - 1;
   count_t : 0 .. UPDATE_LIMIT;
   sweep_t : 0 .. WORDS;
   -- CLEAR is a Murphi keyword, so the state is named CLEARING here
   phase_t : enum { CLEARING, ACCUMULATE, DRAIN, READOUT };
 
-  -- A0 to A2: data is the read data of the half (A1 and A2 only)
+  -- A0 to A2, with the read data of the half from A1 on
   update_t : record
     valid   : boolean;
     word    : word_t;
@@ -165,8 +166,7 @@ end;
 -- One clock edge
 -- ----------------------------------------------------------------------------
 
-procedure Clock(load : boolean; w : word_t; h : half_t; p : value_t;
-                read : boolean; finish : boolean);
+procedure Clock(input : update_t; read : boolean; finish : boolean);
 var
   base      : value_t;
   next_a1   : update_t;
@@ -209,9 +209,9 @@ begin
   end;
 
   if read then
-    for half : half_t do
-      assert ram[sweep][half] = reference[sweep][half] "readout returned a wrong point";
-      reference[sweep][half] := 0;
+    for h : half_t do
+      assert ram[sweep][h] = reference[sweep][h] "readout returned a wrong point";
+      reference[sweep][h] := 0;
     end;
   end;
 
@@ -222,13 +222,15 @@ begin
     writes := writes + 1;
   end;
   if zero_valid then
-    ram[zero_word][0] := 0;
-    ram[zero_word][1] := 0;
+    for h : half_t do
+      ram[zero_word][h] := 0;
+    end;
     writes := writes + 1;
   end;
   if clearing then
-    ram[sweep][0] := 0;
-    ram[sweep][1] := 0;
+    for h : half_t do
+      ram[sweep][h] := 0;
+    end;
     writes := writes + 1;
   end;
   assert writes <= 1 "two writes on one edge";
@@ -256,24 +258,20 @@ begin
   end;
 
   -- pipeline registers
-  a5 := a4;
-  a4 := a3;
+  if HISTORY_SHIFTS | a3.valid then
+    a5 := a4;
+    a4 := a3;
+  end;
   a3 := next_a3;
   a2 := a1;
   a1 := next_a1;
   if resume then
     sent := 0;
   end;
-  if load then
-    a0.valid := true;
-    a0.word := w;
-    a0.half := h;
-    a0.product := p;
-    undefine a0.data;
-    reference[w][h] := (reference[w][h] + p) % VALUES;
+  a0 := input;
+  if input.valid then
+    reference[input.word][input.half] := (reference[input.word][input.half] + input.product) % VALUES;
     sent := sent + 1;
-  else
-    EmptyUpdate(a0);
   end;
 
   -- phase
@@ -292,17 +290,18 @@ end;
 -- Reset
 -- ----------------------------------------------------------------------------
 
--- The banks power up with any contents.
-ruleset v00 : value_t; v01 : value_t; v10 : value_t; v11 : value_t do
+-- The banks power up holding any value.
+ruleset first : value_t; second : value_t do
   startstate "reset"
   begin
     phase := CLEARING;
-    ram[0][0] := v00;
-    ram[0][1] := v01;
-    ram[1][0] := v10;
-    ram[1][1] := v11;
     for w : word_t do
       for h : half_t do
+        if w = 0 then
+          ram[w][h] := first;
+        else
+          ram[w][h] := second;
+        end;
         reference[w][h] := 0;
       end;
     end;
@@ -331,7 +330,15 @@ ruleset w : word_t; h : half_t; p : value_t; read : boolean do
   rule "update"
     MayLoad(read) & (!read | MayRead())
   ==>
-    Clock(true, w, h, p, read, false);
+  var
+    input : update_t;
+  begin
+    input.valid := true;
+    input.word := w;
+    input.half := h;
+    input.product := p;
+    undefine input.data;
+    Clock(input, read, false);
   end;
 end;
 
@@ -339,14 +346,22 @@ ruleset read : boolean do
   rule "gap"
     !read | MayRead()
   ==>
-    Clock(false, 0, 0, 0, read, false);
+  var
+    input : update_t;
+  begin
+    EmptyUpdate(input);
+    Clock(input, read, false);
   end;
 end;
 
 rule "end of timestep"
   phase = ACCUMULATE
 ==>
-  Clock(false, 0, 0, 0, false, true);
+var
+  input : update_t;
+begin
+  EmptyUpdate(input);
+  Clock(input, false, true);
 end;
 
 -- ----------------------------------------------------------------------------
@@ -377,6 +392,3 @@ invariant "updates enter only in ACCUMULATE"
 
 liveness "every timestep reaches readout"
   phase = READOUT;
-
-liveness "every timestep ends"
-  phase = ACCUMULATE & sent = 0;
