@@ -49,7 +49,7 @@ The port list is fixed. All signals are active high unless the name ends in ``_n
      - in
      - ``clk``
      - west
-     - the atom (section 3.1)
+     - the atom (section 2.1)
    * - ``atom_last``
      - in
      - ``clk``
@@ -69,7 +69,7 @@ The port list is fixed. All signals are active high unless the name ends in ``_n
      - out
      - ``clk``
      - east
-     - eight mesh points (section 3.2)
+     - eight mesh points (section 2.2)
    * - ``mesh_last``
      - out
      - ``clk``
@@ -356,13 +356,13 @@ After a core reset the block clears every word of the eight banks (CLEAR, 130 cy
 Resets
 ======
 
-Each reset pin is sampled by a two-flop synchronizer in its own domain. Counted in rising edges of the domain's clock, with E1 the first edge at which the pin is sampled low, the domain's ready and valid outputs are low from just after E2, and the domain's registers take their reset values at E3. Transfers may still complete at E1 and E2. An atom taken then is discarded by the reset, and an AXI write taken then may or may not have changed its register. When the pin rises, the outputs may rise again just after the second edge at which it is sampled high, so the first transfer can complete at the third. A reset must be held low for at least four edges of its clock.
+Each reset pin is sampled by a two-flop synchronizer in its own domain. Counted in rising edges of the domain's clock, with E1 the first edge at which the pin is sampled low, the domain's ready and valid outputs are low from just after E2, and the domain's registers take their reset values at E3. Transfers may still complete at E1 and E2. An atom taken then is discarded by the reset, and so is a command whose write takes effect at E1 or E2 of a core reset. When the pin rises, the outputs may rise again just after the second edge at which it is sampled high, so the first transfer can complete at the third. A reset must be held low for at least four edges of its clock.
 
 A core reset (``rst_n``) alone does the following:
 
 * ``atom_ready`` and ``mesh_valid`` go low, and a mesh stream in progress is abandoned.
 * The pending set, the working set, the counters and the mesh are lost. The mesh is cleared in CLEAR, and the core waits in IDLE for a new APPLY.
-* The staging registers keep their values. AWREADY, WREADY and ARREADY are low while the core is in reset, so no write or read is accepted then. A response already owed is still given.
+* The staging registers keep their values. AWREADY, WREADY and ARREADY are low from the first ``clk_reg`` edge after the core enters reset until the first ``clk_reg`` edge after it leaves it. A write accepted in the cycle before they fall does not take effect, and gets no response, until the core reset has ended, so an APPLY is not lost to a reset that began before the write took effect. A response already owed is still given.
 
 A register reset (``rst_reg_n``) alone does the following:
 

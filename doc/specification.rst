@@ -37,7 +37,7 @@ The block has two clocks from one source. ``clk_reg`` is ``clk`` divided by two 
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps on every clock in every mode. Paths between ``clk`` and ``clk_reg`` carry another 20 ps each way for the skew allowed between the two clock pins (Charge Spreader Integration Notes, section 2), so 47 ps for setup and 28 ps for hold. In mode ``func`` ``scan_en`` is held at 0, and in ``shift`` at 1. The flow's own constraints leave ``scan_en`` free so that placement and hold repair also see the shift paths.
 
-Each reset pin passes through its own two-flop synchronizer (``csu_reset_sync``) in its domain and is then a synchronous reset. No flop has an asynchronous reset, so every flop has a scan equivalent. The synchronized reset also gates the ready and valid outputs of its domain in the cycle in which the logic behind them enters reset, so no transfer completes into logic that is being reset. The core reset also holds the AXI address and data ready outputs low, because a command accepted then would be lost. The edge-by-edge behaviour is in the Charge Spreader Interface, section 5.
+Each reset pin passes through its own two-flop synchronizer (``csu_reset_sync``) in its domain and is then a synchronous reset. No flop has an asynchronous reset, so every flop has a scan equivalent. The synchronized reset also gates the ready and valid outputs of its domain in the cycle in which the logic behind them enters reset, so no transfer completes into logic that is being reset. The core reset also holds the AXI address and data ready outputs low, and a write that would take effect while the core is in reset waits until the reset has ended, because the command would otherwise be lost. The edge-by-edge behaviour is in the Charge Spreader Interface, section 5.
 
 Counters live in the ``clk`` domain, because a conflict cycle can repeat every cycle. A CTRL command is a register pulse of one ``clk_reg`` cycle, two ``clk`` cycles long, so the core acts on its rising edge only.
 
@@ -207,9 +207,9 @@ The read address to write-back distance is 3 cycles. A read that meets a write t
 Timestep, Readout and Clear
 ===========================
 
-The core runs CLEAR after a core reset, writing zero to every word of every bank, and then waits in IDLE for the first APPLY. In ACCUMULATE it passes atoms from the input buffer to the front end, until an atom marked last leaves the buffer or a FLUSH ends the timestep (Charge Spreader Interface, section 3.3). DRAIN waits until the front end and every slice are empty. READOUT streams and clears the mesh, and ACCUMULATE then resumes. The input buffer keeps ``atom_ready`` a flop output, so it may take up to two atoms of the next timestep after ``atom_last``. It holds them until ACCUMULATE resumes.
+The core runs CLEAR after a core reset, writing zero to every word of every bank, and then waits in IDLE for the first APPLY. In ACCUMULATE it passes atoms from the input buffer to the front end, until an atom marked last leaves the buffer or a FLUSH ends the timestep (Charge Spreader Interface, section 3.2). DRAIN waits until the front end and every slice are empty. READOUT streams and clears the mesh, and ACCUMULATE then resumes. The input buffer keeps ``atom_ready`` a flop output, so it may take up to two atoms of the next timestep after ``atom_last``. It holds them until ACCUMULATE resumes.
 
-The working set of GRID and coefficients is loaded from the pending set only while the front end is empty, as the Charge Spreader Interface, section 3.2, states. The front end and readout use the working set throughout the timestep.
+The working set of GRID and coefficients is loaded from the pending set only while the front end is empty, as the Charge Spreader Interface, section 3.1, states. The front end and readout use the working set throughout the timestep.
 
 Readout reads the same word from all eight banks in one cycle, which gives 16 points in two beats. Words are read in beat order, word {bx, by, bz[1]} for beats (bx, by, bz), and a word gives one beat only where Bz is odd and bz[1] reaches its upper value. Reads are issued against credits from an output buffer of at least six beats, which covers the read latency across the die and sustains one beat per cycle. Each word is written to zero in the cycle after its read, which is safe because the buffer has already reserved room for its data. ``mesh_ready`` drives the output stage's load enable directly. The readout clears every word that the timestep can have written, because all indices lie below the working dimensions.
 
