@@ -27,11 +27,14 @@
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
   "bench": {
     "top": "csu_tb",
-    "files": ["tb/csu_tb.sv"],
+    "files": ["tb/csu_tb_reference.sv", "tb/csu_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=odd", "+test=kz56",
+                 "+test=backpressure", "+test=regs", "+test=flush", "+test=reset_core",
+                 "+test=reset_reg", "+test=weights", "+test=forward", "+test=vectors"]
   },
   "spec": "doc/specification.rst",
   "model": "model/csu_model.py",

@@ -287,7 +287,7 @@ STATE takes the values of the following table.
      - READOUT
      - the mesh is streamed out and cleared
 
-The ATOMS, CONFLICTS, TIMESTEPS, STATE and PENDING fields come from the core and are read directly, since the two clocks are synchronous. A read returns their value at the ``clk_reg`` edge at which the read address is accepted.
+A read returns the contents of the register file just after the ``clk_reg`` edge at which the read address is accepted, so a write that takes effect at that edge is seen. The ATOMS, CONFLICTS, TIMESTEPS, STATE and PENDING fields come from the core and are read directly, since the two clocks are synchronous. They are sampled at the edge at which the read address is accepted and show the core just before it.
 
 Staged configuration
 --------------------

@@ -59,7 +59,7 @@ The distance between two updates is the number of edges between their A0 loads. 
 
 A source matches when it is valid and holds the same word and the same half. Where several match, the youngest is taken, in the order A3, A4, A5 and then the read data. The write mask keeps the other half of the word, so a sum of the other half never matches and is never merged.
 
-The valid bits from A0 to A5 and the A4 and A5 copies load on every edge. A gap, in which the crossbar delivers nothing to the bank, moves an empty entry through the slice. A gap in the front end and a conflict cycle at another bank look the same to the slice, and distance is counted in edges, not in updates. The slice clock gate may close only when all six valid bits are clear.
+The valid bits from A0 to A5 and the A4 and A5 copies load on every edge. A gap, in which the crossbar delivers nothing to the bank, moves an empty entry through the slice. A gap in the front end and a conflict cycle at another bank look the same to the slice, and distance is counted in edges, not in updates. The model clocks every stage on every edge and does not contain the slice clock gate. The gate in the RTL closes once A0 to A3 are empty, because the two edges that carry the next update to its compare first shift empty entries into A4 and A5. That argument is not model-checked, and the bench's gap tests are its only cover.
 
 Clear, Drain and Readout
 ========================
@@ -158,7 +158,7 @@ The model fails when an atom leaves the buffer or lands in another timestep than
 Left out
 --------
 
-The slice model leaves out the other 126 words, the other banks and the crossbar, the output buffer and its credits (a stall on any edge stands for them), resets in mid-timestep, scan, and SRAM timing. The result of an update depends only on the three updates ahead of it, and four updates give every pattern of matches at the forwarding select. Longer sequences are not checked. The clock gate is assumed to keep the valid bits clocked, as section 2 requires.
+The slice model leaves out the other 126 words, the other banks and the crossbar, the output buffer and its credits (a stall on any edge stands for them), resets in mid-timestep, scan, and SRAM timing. The result of an update depends only on the three updates ahead of it, and four updates give every pattern of matches at the forwarding select. Longer sequences are not checked. The clock gate is left out, as section 2 says.
 
 The timestep model leaves out atom values and arithmetic, the front-end rate and latency (an atom may complete on any later edge), more than two atoms in flight, the 2:1 clock ratio and the two-cycle command pulse (a command is one event at the core edge), the AXI4-Lite handshakes, the counters, and resets of either domain.
 
