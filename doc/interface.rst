@@ -351,7 +351,7 @@ Timestep Sequence
 
 After a core reset the block clears every word of the eight banks (CLEAR, 130 cycles or fewer) and waits in IDLE until a set is applied. It then takes atoms in ACCUMULATE. An atom with ``atom_last``, or a FLUSH, ends the timestep. DRAIN waits for the last update to be written, and READOUT streams the mesh and clears it. ACCUMULATE then resumes with the atoms that wait in the input buffer.
 
-``atom_ready`` is low during reset, CLEAR and IDLE, while the input buffer is full, and for a few cycles after FLUSH is seen. ``mesh_valid`` is high only in READOUT. With even dimensions and no backpressure the block takes one atom every eight cycles. An odd dimension whose stencil wraps puts two or more points of one issue group into one bank. That group then takes 2, 4 or 8 cycles, and each cycle beyond the first counts as a conflict cycle in CONFLICTS. Under a steady ``mesh_ready`` the readout sends one beat per cycle.
+``atom_ready`` is low during reset, CLEAR and IDLE, while the input buffer is full, and for a few cycles after FLUSH is seen. ``mesh_valid`` is high only in READOUT. The block is built with four lanes (Charge Spreader Specification, section 3). With even dimensions and no backpressure it takes one atom every 16 cycles, and each group of eight points takes two cycles. An odd dimension whose stencil wraps puts two or more points of one group into one bank. That group then takes 4 or 8 cycles when four or eight of its points share a bank, and each cycle beyond two counts as a conflict cycle in CONFLICTS. Under a steady ``mesh_ready`` the readout sends one beat per cycle.
 
 Resets
 ======

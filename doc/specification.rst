@@ -111,7 +111,7 @@ The units in data flow order are listed in the following table.
      - two-flop reset synchronizer
      -
 
-The front end (``csu_front``) groups the transform, index, wrap, weights, lanes and crossbar. LANES is the sizing parameter, with legal values 4 and 8 and a default of 8. Values 5 to 7 would need a scheduler that mixes atoms in one cycle and are not built.
+The front end (``csu_front``) groups the transform, index, wrap, weights, lanes and crossbar. LANES is the sizing parameter, with legal values 4 and 8. Values 5 to 7 would need a scheduler that mixes atoms in one cycle and are not built. The first synthesis at LANES = 8 gave 75,508 cells, against the 42,000 planned, so LANES is set to 4, the legal value nearest the planned size (section 9). The block then does 4 grid updates per cycle and takes one atom every 16 cycles at even dimensions.
 
 Arithmetic
 ==========
@@ -176,7 +176,7 @@ Two adjacent offsets of one dimension have different parity unless the pair wrap
 * max(1, 2^n) cycles at LANES = 8,
 * max(2, 2^n) cycles at LANES = 4.
 
-The cycles beyond the group's minimum (1 at LANES = 8, 2 at LANES = 4) are conflict cycles, counted in CONFLICTS. For example, at Kx = Ky = 9, Kz = 5 and m = (2, 2, 2) the offsets give the indices (8, 0, 1, 2) in x and y and (4, 0, 1, 2) in z. Group (0, 0, 0) puts all eight points into bank 0 and takes 8 cycles, and the atom takes 27 cycles with 19 conflict cycles. With even dimensions an atom takes 8 cycles at LANES = 8 and 16 at LANES = 4.
+The cycles beyond the group's minimum (1 at LANES = 8, 2 at LANES = 4) are conflict cycles, counted in CONFLICTS. For example, at Kx = Ky = 9, Kz = 5 and m = (2, 2, 2) the offsets give the indices (8, 0, 1, 2) in x and y and (4, 0, 1, 2) in z. Group (0, 0, 0) puts all eight points into bank 0 and takes 8 cycles. The atom takes 27 cycles with 19 conflict cycles at LANES = 8, and 28 cycles with 12 conflict cycles at LANES = 4. With even dimensions an atom takes 8 cycles at LANES = 8 and 16 at LANES = 4.
 
 The wrap unit computes the bank of every point and the one-hot crossbar selects one cycle ahead of the lanes. The crossbar carries only the product, the word address and the half, so the SRAM read never crosses the die.
 

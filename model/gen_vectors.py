@@ -12,6 +12,7 @@ from pathlib import Path
 import csu_model as model
 
 END_MARKER = 0xE0F0E0F0
+LANES      = 4
 LINE_LIMIT = 20000
 UNIT       = 1 << 30
 UNIT_BOX   = (UNIT, 0, 0, UNIT, 0, UNIT)
@@ -93,7 +94,7 @@ def timestep_words(state, grid, box, atoms):
 
 
 def write_vectors(path, seed, holds, timesteps):
-    state = model.reset(lanes=8)
+    state = model.reset(lanes=LANES)
     words = [len(timesteps)]
     notes = []
     for number, (grid, box, atoms, note) in enumerate(timesteps, 1):
@@ -106,7 +107,7 @@ def write_vectors(path, seed, holds, timesteps):
 
     header = [f"// {path.name} was written by model/gen_vectors.py (seed {seed}), do not edit",
               f"// {holds}",
-              "// Conflict cycles are counted at LANES = 8.",
+              f"// Conflict cycles are counted at LANES = {LANES}.",
               *notes]
     lines = header + [f"{word & model.MASK32:08x}" for word in words]
     if len(lines) > LINE_LIMIT:

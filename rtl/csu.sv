@@ -3,7 +3,7 @@
 // ============================================================================
 
 module csu #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   // Clocks and resets
   input  logic         clk,

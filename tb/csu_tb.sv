@@ -10,9 +10,9 @@ module csu_tb;
   // Settings
   // ==========================================================================
 
-  // The top is built with its default LANES = 8. Conflict counts and the
+  // The top is built with its default LANES = 4. Conflict counts and the
   // atom period assume it, because the bench may not override parameters.
-  localparam int LANES           = 8;
+  localparam int LANES           = 4;
   localparam int ATOM_PERIOD     = (LANES == 4) ? 16 : 8;
 
   localparam int MAX_ATOMS       = 8192;
@@ -1765,7 +1765,7 @@ module csu_tb;
     queue_atom(conflict_atom, 1'b1, 0);
     wait_timesteps(timesteps_seen + 1, 3000);
     wait_quiet(2000);
-    if (model_conflicts != 19)
+    if (model_conflicts != ((LANES == 8) ? 19 : 12))
       fail($sformatf("bench: the atom at m = (2,2,2) counts %0d conflict cycles in the reference", model_conflicts));
     check_counters("odd: atom at m = (2,2,2)");
 
