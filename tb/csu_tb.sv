@@ -295,6 +295,7 @@ module csu_tb;
   int           readout_beat          = 0;
   int           readout_beats         = 0;
   bit           readout_valid_seen    = 1'b0;
+  bit           readout_steady        = 1'b0;
   logic [31:0]  reference_mesh        [16][16][8];
   logic [255:0] received_beats        [256];
   int           received_timestep     = -1;
@@ -304,10 +305,12 @@ module csu_tb;
   longint       lock_ambiguous_until  = -1;
   longint       core_release_cycle    = 0;
   int           flush_override        = FLUSH_AUTOMATIC;
+  longint       flush_seen_cycle      = -1;
 
   // totals of the run
   int           timesteps_seen        = 0;
   int           beats_checked         = 0;
+  int           steady_meshes         = 0;
   int           atoms_taken           = 0;
   int           flushes_acted         = 0;
   int           flushes_ignored       = 0;
@@ -581,7 +584,8 @@ module csu_tb;
       verdict = FLUSH_ACTS;
     else
       verdict = FLUSH_AUTOMATIC;
-    flush_override = FLUSH_AUTOMATIC;
+    flush_override   = FLUSH_AUTOMATIC;
+    flush_seen_cycle = cycle;
 
     case (verdict)
       FLUSH_IGNORED: flushes_ignored++;
@@ -846,6 +850,12 @@ module csu_tb;
     t = readout_timestep;
     timestep_beats[t] = readout_beat;
     received_timestep = t;
+    if (readout_steady)
+      steady_meshes++;
+    if (readout_steady && timestep_beat_last[t] - timestep_beat_first[t] != longint'(readout_beat - 1))
+      fail($sformatf("timestep %0d (%0dx%0dx%0d): %0d beats took %0d cycles under steady mesh_ready, expected one beat per cycle",
+                     t, readout_set.kx, readout_set.ky, readout_set.kz, readout_beat,
+                     timestep_beat_last[t] - timestep_beat_first[t] + 1));
     readout_timestep  = t + 1;
     readout_beat       = 0;
     readout_valid_seen = 1'b0;
@@ -870,6 +880,7 @@ module csu_tb;
     if (readout_beat == 0) begin
       compute_expected(t);
       timestep_beat_first[t] = cycle;
+      readout_steady         = 1'b1;
     end
     timestep_beat_last[t] = cycle;
 
@@ -894,6 +905,8 @@ module csu_tb;
   endfunction
 
   function automatic void observe_mesh();
+    if (readout_beat > 0 && !edge_mesh_ready)
+      readout_steady = 1'b0;
     if (mesh_hold && !core_blocked) begin
       if (!edge_mesh_valid)
         fail("mesh_valid fell before its beat was taken");
@@ -1853,14 +1866,16 @@ module csu_tb;
   // Run: backpressure
   // ==========================================================================
 
+  // The last grid reads an odd number of words per mesh (7 x 5 at Kz = 4),
+  // so its three meshes start the output buffer at different entries.
   task automatic test_backpressure();
     config_set_t set;
-    int          percents [4];
-    int          grids [4][3];
-    percents = '{50, 20, 80, 35};
-    grids    = '{'{16, 16, 8}, '{9, 9, 5}, '{8, 8, 4}, '{13, 10, 7}};
-    ready_mode = READY_RANDOM;
-    for (int g = 0; g < 4; g++) begin
+    int          percents [5];
+    int          grids [5][3];
+    percents = '{50, 20, 80, 35, 100};
+    grids    = '{'{16, 16, 8}, '{9, 9, 5}, '{8, 8, 4}, '{13, 10, 7}, '{13, 9, 4}};
+    for (int g = 0; g < 5; g++) begin
+      ready_mode    = (percents[g] == 100) ? READY_STEADY : READY_RANDOM;
       ready_percent = percents[g];
       set = (g == 1) ? unit_set(grids[g][0], grids[g][1], grids[g][2])
                      : random_set(grids[g][0], grids[g][1], grids[g][2]);
@@ -1899,6 +1914,9 @@ module csu_tb;
     int          target;
     bit          drain_seen;
     int          hits;
+    logic [31:0] held_value;
+    logic [1:0]  held_response;
+    bit          held_aborted;
 
     for (int s = 0; s < 10; s++)
       sets[s] = random_set(8 + s % 9, 16 - s % 9, 4 + s % 5);
@@ -2033,6 +2051,29 @@ module csu_tb;
                    same_edge_hits - hits));
     if (same_edge_hits == hits)
       note("the slave never took a read and a write on one edge, so that outcome was not seen");
+
+    // RDATA holds while RREADY stays low and a write changes the register
+    for (int r = 0; r < 4; r++) begin
+      fork
+        axi_read(ADDR_H12, 6, held_value, held_response, held_aborted);
+        begin
+          repeat (1 + r % 2) register_step();
+          axi_write(ADDR_H12, random_word(), 4'hF, r % 3, 0, 0, response, aborted);
+        end
+      join
+    end
+    write_register(ADDR_STATUS, 32'h0000_0100);
+    fork
+      axi_read(ADDR_STATUS, 6, held_value, held_response, held_aborted);
+      begin
+        register_step();
+        write_register(12'h044, 32'h0000_0000);
+      end
+    join
+    read_status(state, pending, error);
+    if (!error)
+      fail("regs: STATUS.ERROR clear after a write to an unmapped address");
+    write_register(ADDR_STATUS, 32'h0000_0100);
 
     // APPLY in IDLE, with the waiting atom joining the first timestep
     stage(sets[0]);
@@ -2179,7 +2220,11 @@ module csu_tb;
     int          target;
     int          delays [4];
     int          first;
+    int          first_atom;
+    longint      offset;
+    bit          after_edge;
     string       split;
+    string       offsets;
 
     // during CLEAR and IDLE
     flush_core();
@@ -2226,12 +2271,17 @@ module csu_tb;
     check_counters("flush: atoms in the buffer");
 
     // FLUSH racing three atoms, which the core splits at the clk edge after
-    // BVALID rises
-    split = "";
+    // BVALID rises. Each try starts on the same clk_reg phase, so the offsets
+    // step the first atom one edge at a time across that edge.
+    split        = "";
+    offsets      = "";
+    after_edge   = 1'b0;
     for (int d = 0; d < 8; d++) begin
       target = timesteps_seen + 2;
       wait_cycles(SETTLE_CYCLES);
-      first = collecting_timestep;
+      register_step();
+      first      = collecting_timestep;
+      first_atom = stored_atoms;
       fork
         flush_core();
         begin
@@ -2243,9 +2293,17 @@ module csu_tb;
       queue_random_atoms(4, 0, 1);
       wait_timesteps(target, 8000);
       wait_quiet(2000);
-      split = {split, $sformatf(" %0d", timestep_atoms[first])};
+      split   = {split, $sformatf(" %0d", timestep_atoms[first])};
+      offset  = atom_accept_cycle[first_atom] - flush_seen_cycle;
+      offsets = {offsets, $sformatf(" %0d", offset)};
+      if (offset == 1)
+        after_edge = 1'b1;
     end
     note($sformatf("flush: atoms of three ahead of the FLUSH at offsets 0 to 7:%s", split));
+    note($sformatf("flush: first racing atom taken at these edges after the one at which the core saw FLUSH:%s", offsets));
+    // The design may hold atom_ready low there, which leaves this case open.
+    if (!after_edge)
+      note("flush: no atom was taken on the edge after FLUSH with the input buffer empty, so that case was not seen");
     check_counters("flush: racing atoms");
 
     // FLUSH with the input buffer empty and an atom in the datapath
@@ -2512,6 +2570,127 @@ module csu_tb;
   // Run: weights
   // ==========================================================================
 
+  // An atom on the 16 x 16 x 8 unit grid whose product of one kind lands on
+  // a tie of rnd16 (residue 2^15) or one below it: kind 0 qz, 1 p, 2 wxy.
+  // The charge is chosen so that a qz or wxy off by one changes some point.
+  function automatic logic [127:0] tie_atom(int kind);
+    int           m [3];
+    int           w [3];
+    logic [63:0]  weights [3];
+    logic [127:0] word;
+    longint       residue;
+    longint       low;
+    longint       period;
+    longint       weight;
+    longint       wxy;
+    longint       qz;
+    longint       q;
+    longint       product;
+    int           i;
+    int           j;
+    int           k;
+    int           whole [3];
+    bit           found;
+    bit           sensitive;
+
+    for (int d = 0; d < 3; d++) begin
+      m[d]     = $urandom_range(0, (d == 2) ? 7 : 15);
+      w[d]     = $urandom_range(0, 65535);
+      whole[d] = $urandom_range(0, 4000) - 2000;
+    end
+    residue = $urandom_range(0, 1) ? 32768 : 32767;
+    i       = $urandom_range(0, 3);
+    j       = $urandom_range(0, 3);
+    k       = $urandom_range(0, 3);
+
+    // wxy: Wy_j is solved for, then found as W2 or W3 of some w
+    if (kind == 2) begin
+      found = 1'b0;
+      for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+        w[0]       = $urandom_range(0, 65535);
+        i          = $urandom_range(0, 3);
+        weights[0] = spline_weights(w[0]);
+        weight     = longint'(weights[0][16*i +: 16]);
+        low        = solve_modulo16(weight, residue, period);
+        if (low < 0)
+          low = solve_modulo16(weight, 32768, period);
+        for (longint value = low; value >= 0 && value <= 43691 && !found; value += period) begin
+          j     = (value <= 10922) ? 3 : 2;
+          w[1]  = weight_fraction_for(j, value);
+          found = (w[1] >= 0);
+        end
+      end
+      if (!found) begin
+        fail("bench: no wxy tie found in 200 draws");
+        w[1] = 0;
+      end
+    end
+
+    for (int d = 0; d < 3; d++)
+      weights[d] = spline_weights(w[d]);
+    wxy    = rnd16(longint'(weights[0][16*i +: 16]) * longint'(weights[1][16*j +: 16]));
+    weight = longint'(weights[2][16*k +: 16]);
+    // A small Wz would need a charge out of range, so W1 (never below 10923)
+    // is taken instead
+    if (weight < 256) begin
+      k      = 1;
+      weight = longint'(weights[2][16*k +: 16]);
+    end
+
+    case (kind)
+      0: begin
+        low = solve_modulo16(weight, residue, period);
+        if (low < 0)
+          low = solve_modulo16(weight, 32768, period);
+        sensitive = 1'b0;
+        for (int attempt = 0; attempt < 64 && !sensitive; attempt++) begin
+          q  = longint'($signed(32'(floor_divide(longint'($signed(random_word())), period) * period + low)));
+          qz = rnd16(q * weight);
+          for (int a = 0; a < 4; a++)
+            for (int b = 0; b < 4; b++) begin
+              product = rnd16(longint'(weights[0][16*a +: 16]) * longint'(weights[1][16*b +: 16]));
+              if (rnd16((qz - 1) * product) != rnd16(qz * product) &&
+                  rnd16((qz + 1) * product) != rnd16(qz * product))
+                sensitive = 1'b1;
+            end
+        end
+        if (((q * weight) & 65535) != residue && ((q * weight) & 65535) != 32768)
+          fail($sformatf("bench: qz tie construction gives residue %0d", (q * weight) & 65535));
+      end
+      1: begin
+        if (wxy == 0) begin
+          i   = 1;
+          j   = 1;
+          wxy = rnd16(longint'(weights[0][16*i +: 16]) * longint'(weights[1][16*j +: 16]));
+        end
+        low = solve_modulo16(wxy, residue, period);
+        if (low < 0)
+          low = solve_modulo16(wxy, 32768, period);
+        qz = floor_divide(longint'($urandom_range(0, 32'(weight) << 15)) - (weight << 14), period) * period + low;
+        q  = -floor_divide(-(qz * 65536 - 32768), weight);
+        if (rnd16(q * weight) != qz)
+          fail($sformatf("bench: charge %0d does not round to qz %0d", q, qz));
+        if (((qz * wxy) & 65535) != residue && ((qz * wxy) & 65535) != 32768)
+          fail($sformatf("bench: p tie construction gives residue %0d", (qz * wxy) & 65535));
+      end
+      default: begin
+        if ($urandom_range(0, 1))
+          q = $urandom_range(32'h1000_0000, 32'h7FFF_FFFF);
+        else
+          q = -longint'($urandom_range(32'h1000_0000, 32'h7FFF_FFFF));
+      end
+    endcase
+
+    word = atom_word(unit_coordinate(m[0], w[0], 16, whole[0]),
+                     unit_coordinate(m[1], w[1], 16, whole[1]),
+                     unit_coordinate(m[2], w[2], 8, whole[2]), 32'(q));
+    if (weight_fraction(fraction(ONE_30, word[31:0], 32'h0, word[63:32], 32'h0, word[95:64]), 16) != w[0] ||
+        weight_fraction(fraction(ONE_30, word[63:32], 32'h0, word[95:64], 32'h0, 32'h0), 16) != w[1] ||
+        weight_fraction(fraction(ONE_30, word[95:64], 32'h0, 32'h0, 32'h0, 32'h0), 8) != w[2])
+      fail("bench: a tie atom does not land on its weight fractions");
+    return word;
+  endfunction
+
   task automatic test_weights();
     config_set_t set;
     config_set_t extreme;
@@ -2570,6 +2749,16 @@ module csu_tb;
       wait_quiet(2000);
       check_counters("weights: extreme box");
     end
+
+    // products on a rounding tie or one below it
+    set = unit_set(16, 16, 8);
+    stage(set);
+    apply_staged();
+    for (int a = 0; a < 60; a++)
+      queue_atom(tie_atom(a % 3), a == 59, 0);
+    wait_timesteps(timesteps_seen + 1, 4000);
+    wait_quiet(2000);
+    check_counters("weights: rounding ties");
 
     // sums that wrap: many full-scale charges on one point
     set = unit_set(16, 16, 8);
@@ -2923,6 +3112,8 @@ module csu_tb;
     wait_cycles(8);
     note($sformatf("%0d atoms, %0d meshes, %0d beats, %0d AXI writes and %0d reads checked",
                    atoms_taken, timesteps_seen, beats_checked, writes_checked, reads_checked));
+    note($sformatf("%0d meshes read out under steady mesh_ready, each checked for one beat per cycle",
+                   steady_meshes));
     note($sformatf("%0d APPLY and %0d FLUSH commands seen by the core, %0d FLUSH ignored, %0d core and %0d register resets",
                    applies_seen, flushes_acted + flushes_ignored, flushes_ignored, core_resets, register_resets));
     if (failures == 0)

@@ -151,6 +151,65 @@ package csu_tb_reference;
   endfunction
 
   // ==========================================================================
+  // Rounding ties
+  // ==========================================================================
+
+  // Smallest x >= 0 with x w = r modulo 2^16, or -1 if there is none. Every
+  // x + n period is a solution as well.
+  function automatic longint solve_modulo16(longint w, longint r, output longint period);
+    /* verilator no_inline_task */
+    int     shift;
+    longint odd;
+    longint inverse;
+    w      = w & 65535;
+    r      = r & 65535;
+    period = 65536;
+    if (w == 0)
+      return (r == 0) ? 0 : -1;
+    shift = 0;
+    while (((w >> shift) & 1) == 0)
+      shift++;
+    if ((r & ((longint'(1) << shift) - 1)) != 0)
+      return -1;
+    odd     = w >> shift;
+    inverse = odd;
+    for (int step = 0; step < 4; step++)
+      inverse = (inverse * (2 - odd * inverse)) & 65535;
+    period = longint'(65536) >> shift;
+    return ((r >> shift) * inverse) & (period - 1);
+  endfunction
+
+  // W3 rises from 0 to 10922 and W2 from 10923 to 43691 as w rises, and
+  // neither skips a value. Returns the w at which weight "index" (2 or 3)
+  // equals value, or -1.
+  function automatic int weight_fraction_for(int index, longint value);
+    /* verilator no_inline_task */
+    int          low;
+    int          high;
+    int          middle;
+    logic [63:0] weights;
+    low  = 0;
+    high = 65535;
+    while (low < high) begin
+      middle  = (low + high) / 2;
+      weights = spline_weights(middle);
+      if (longint'(weights[16*index +: 16]) < value)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    weights = spline_weights(low);
+    return (longint'(weights[16*index +: 16]) == value) ? low : -1;
+  endfunction
+
+  function automatic longint floor_divide(longint numerator, longint denominator);
+    /* verilator no_inline_task */
+    if (numerator >= 0)
+      return numerator / denominator;
+    return -((-numerator + denominator - 1) / denominator);
+  endfunction
+
+  // ==========================================================================
   // Issue cycles and conflicts
   // ==========================================================================
 
