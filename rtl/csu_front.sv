@@ -42,6 +42,7 @@ module csu_front #(
 
   logic                   fraction_valid;
   logic [1:0]             fraction_dimension;
+  logic [4:0]             fraction_size;
   logic [31:0]            fraction;
   logic [31:0]            charge;
   logic                   transform_busy;
@@ -52,14 +53,15 @@ module csu_front #(
   logic [3:0][15:0]       result_weight;
   logic [3:0][3:0]        result_grid;
   logic [1:0]             result_collide;
-  logic [31:0]            result_charge;
+  logic                   charge_valid;
+  logic [1:0]             charge_index;
+  logic [31:0]            charge_product;
   logic                   index_busy;
 
   logic                   group_valid;
   logic [1:0][15:0]       group_weight_x;
   logic [1:0][15:0]       group_weight_y;
-  logic [1:0][15:0]       group_weight_z;
-  logic [31:0]            group_charge;
+  logic [1:0][31:0]       group_qz;
   logic                   operand_valid;
   logic                   product_valid;
   logic [LANES-1:0][2:0]  product_offset;
@@ -106,8 +108,12 @@ module csu_front #(
     .cfg_h11            (cfg_h11),
     .cfg_h12            (cfg_h12),
     .cfg_h22            (cfg_h22),
+    .cfg_kx             (cfg_kx),
+    .cfg_ky             (cfg_ky),
+    .cfg_kz             (cfg_kz),
     .fraction_valid     (fraction_valid),
     .fraction_dimension (fraction_dimension),
+    .fraction_size      (fraction_size),
     .fraction           (fraction),
     .charge             (charge),
     .busy               (transform_busy)
@@ -116,9 +122,11 @@ module csu_front #(
   csu_index u_index (
     .clk                (clk_front),
     .rst                (rst),
+    .scan_en            (scan_en),
     .advance            (advance),
     .fraction_valid     (fraction_valid),
     .fraction_dimension (fraction_dimension),
+    .fraction_size      (fraction_size),
     .fraction           (fraction),
     .charge             (charge),
     .cfg_kx             (cfg_kx),
@@ -129,7 +137,9 @@ module csu_front #(
     .result_weight      (result_weight),
     .result_grid        (result_grid),
     .result_collide     (result_collide),
-    .result_charge      (result_charge),
+    .charge_valid       (charge_valid),
+    .charge_index       (charge_index),
+    .charge_product     (charge_product),
     .busy               (index_busy)
   );
 
@@ -148,12 +158,13 @@ module csu_front #(
     .result_weight    (result_weight),
     .result_grid      (result_grid),
     .result_collide   (result_collide),
-    .result_charge    (result_charge),
+    .charge_valid     (charge_valid),
+    .charge_index     (charge_index),
+    .charge_product   (charge_product),
     .group_valid      (group_valid),
     .group_weight_x   (group_weight_x),
     .group_weight_y   (group_weight_y),
-    .group_weight_z   (group_weight_z),
-    .group_charge     (group_charge),
+    .group_qz         (group_qz),
     .operand_valid    (operand_valid),
     .product_valid    (product_valid),
     .product_offset   (product_offset),
@@ -173,8 +184,7 @@ module csu_front #(
     .group_valid    (group_valid),
     .group_weight_x (group_weight_x),
     .group_weight_y (group_weight_y),
-    .group_weight_z (group_weight_z),
-    .group_charge   (group_charge),
+    .group_qz       (group_qz),
     .operand_valid  (operand_valid),
     .product_valid  (product_valid),
     .product_offset (product_offset),

@@ -1,5 +1,5 @@
 // ============================================================================
-// csu_lane.sv : point product of one lane
+// csu_lane.sv : rounded product of a charge and a weight
 // ============================================================================
 
 module csu_lane (
@@ -11,11 +11,14 @@ module csu_lane (
   output logic [31:0] point_value
 );
 
-  logic        clk_lane;
-  logic [32:0] high_product;
-  logic [31:0] low_sum;
-  logic [31:0] partial_high;
-  logic [15:0] partial_low;
+  logic             clk_lane;
+  logic [3:0][23:0] piece_next;
+  logic [3:0][23:0] piece;
+  logic [31:0]      low_next;
+  logic [31:0]      high_next;
+  logic [31:0]      low_product;
+  logic [31:0]      high_product;
+  logic [47:0]      total;
 
   csu_clock_gate u_clock_gate (
     .clk         (clk),
@@ -28,22 +31,49 @@ module csu_lane (
   // Partial products
   // --------------------------------------------------------------------------
 
-  // p = rnd16(qz wxy) is the high half's product plus the rounded low half's
-  // product shifted down, because the high half's term is a multiple of 2^16.
-  assign high_product = $signed(qz[31:16]) * $signed({1'b0, wxy});
-  assign low_sum      = qz[15:0] * wxy + 32'd32768;
+  // Pieces are numbered {charge half, weight byte}. The signed high half is
+  // multiplied as unsigned and corrected by its sign, which maps to one
+  // more row of the same adder tree.
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    for (genvar part = 0; part < 2; part++) begin : g_byte
+      logic [7:0] weight_byte;
+      assign weight_byte = wxy[8 * part +: 8];
+
+      if (half == 1) begin : g_signed_half
+        assign piece_next[2 * half + part] = qz[31:16] * weight_byte - {(qz[31] ? weight_byte : 8'd0), 16'd0};
+      end else begin : g_unsigned_half
+        assign piece_next[2 * half + part] = qz[15:0] * weight_byte;
+      end
+    end
+  end
 
   always_ff @(posedge clk_lane) begin
-    partial_high <= high_product[31:0];
-    partial_low  <= low_sum[31:16];
+    piece <= piece_next;
   end
 
   // --------------------------------------------------------------------------
-  // Point value
+  // Half products
   // --------------------------------------------------------------------------
 
+  // The high half product is signed, and only its low 32 bits are kept.
+  assign low_next  = {8'd0, piece[0]} + {piece[1], 8'd0};
+  assign high_next = {{8{piece[2][23]}}, piece[2]} + {piece[3], 8'd0};
+
   always_ff @(posedge clk_lane) begin
-    point_value <= partial_high + {16'd0, partial_low};
+    low_product  <= low_next;
+    high_product <= high_next;
+  end
+
+  // --------------------------------------------------------------------------
+  // Rounded sum
+  // --------------------------------------------------------------------------
+
+  // rnd16 keeps bits 47:16 of the product plus 2^15. The high half product
+  // fills bits 47:16, so its sign needs no extension.
+  assign total = {high_product, 16'd0} + {16'd0, low_product} + 48'd32768;
+
+  always_ff @(posedge clk_lane) begin
+    point_value <= total[47:16];
   end
 
 endmodule

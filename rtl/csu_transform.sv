@@ -17,9 +17,13 @@ module csu_transform (
   input  logic [31:0]  cfg_h11,
   input  logic [31:0]  cfg_h12,
   input  logic [31:0]  cfg_h22,
+  input  logic [4:0]   cfg_kx,
+  input  logic [4:0]   cfg_ky,
+  input  logic [3:0]   cfg_kz,
 
   output logic         fraction_valid,
   output logic [1:0]   fraction_dimension,
+  output logic [4:0]   fraction_size,
   output logic [31:0]  fraction,
   output logic [31:0]  charge,
   output logic         busy
@@ -50,30 +54,42 @@ module csu_transform (
   logic [1:0]         operand_dimension;
   logic [31:0]        operand_coefficient;
   logic [31:0]        operand_position;
+  logic [15:0]        operand_low_correction;
+  logic [2:0][7:0]    operand_high_correction;
+  logic [1:0]         operand_top_correction;
 
-  logic [31:0]        low_low;
-  logic signed [32:0] high_low;
-  logic signed [32:0] low_high;
-  logic signed [31:0] high_high;
+  logic [3:0][23:0]   low_next;
+  logic [2:0][23:0]   high_next;
+  logic [9:0]         high_3_next;
 
   logic               piece_valid;
   logic               piece_first;
   logic               piece_last;
   logic [1:0]         piece_dimension;
-  logic [31:0]        piece_low_low;
-  logic [31:0]        piece_high_low;
-  logic [31:0]        piece_low_high;
-  logic [17:0]        piece_high_high;
+  logic [3:0][23:0]   piece_low;
+  logic [1:0][23:0]   piece_high;
+  logic [17:0]        piece_high_2;
+  logic [9:0]         piece_high_3;
 
-  logic [33:0]        product_upper;
+  logic [49:0]        partial_low_next;
+  logic [33:0]        partial_high_next;
+  logic               partial_valid;
+  logic               partial_first;
+  logic               partial_last;
+  logic [1:0]         partial_dimension;
+  logic [49:0]        partial_low;
+  logic [33:0]        partial_high;
+
   logic               product_valid;
   logic               product_first;
   logic               product_last;
   logic [1:0]         product_dimension;
   logic [49:0]        product;
 
+  logic [49:0]        sum_base;
   logic               sum_done;
   logic [1:0]         sum_dimension;
+  logic [4:0]         sum_size;
   logic [49:0]        sum;
 
   // --------------------------------------------------------------------------
@@ -108,8 +124,11 @@ module csu_transform (
 
   assign charge = atom_charge;
 
-  // The z sum comes first, so that the index unit can take the charge
-  // with it before the next atom overwrites the atom register.
+  // The z sum comes first, so that the index unit can queue the charge
+  // with it. The z fraction reaches the index unit at the same edge at
+  // which the next atom may load the atom register, and the queue takes
+  // the old charge at that edge. A longer path from here to the index unit
+  // needs a charge register of its own.
   always_comb begin
     case (step)
       3'd0: begin
@@ -179,16 +198,42 @@ module csu_transform (
     end
   end
 
+  // The sign corrections of the pieces are formed here, which keeps the
+  // fanout of the sign bits out of the multiplier stage.
+  always_ff @(posedge clk) begin
+    if (advance & atom_loaded) begin
+      operand_low_correction <= step_position[31] ? step_coefficient[15:0] : 16'd0;
+      operand_top_correction <= step_position[31] ? step_coefficient[17:16] : 2'd0;
+      for (int part = 0; part < 3; part++) begin
+        operand_high_correction[part] <= step_coefficient[31] ? step_position[8 * part +: 8] : 8'd0;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Partial products
   // --------------------------------------------------------------------------
 
-  // Only bits 49:0 of the product are kept, so the high by high piece
-  // contributes just its low 18 bits.
-  assign low_low   = operand_coefficient[15:0] * operand_position[15:0];
-  assign high_low  = $signed(operand_coefficient[31:16]) * $signed({1'b0, operand_position[15:0]});
-  assign low_high  = $signed({1'b0, operand_coefficient[15:0]}) * $signed(operand_position[31:16]);
-  assign high_high = $signed(operand_coefficient[31:16]) * $signed(operand_position[31:16]);
+  // The coefficient splits into a signed high and an unsigned low half, the
+  // position into four bytes with a signed top byte. Every piece is a 16 by
+  // 8 product, which fits one stage at the slow corner. Signed operands are
+  // multiplied as unsigned and corrected by their sign bit, modulo 2^24.
+  for (genvar part = 0; part < 4; part++) begin : g_low_piece
+    if (part == 3) begin : g_signed_byte
+      assign low_next[part] = operand_coefficient[15:0] * operand_position[31:24] - {operand_low_correction, 8'd0};
+    end else begin : g_unsigned_byte
+      assign low_next[part] = operand_coefficient[15:0] * operand_position[8 * part +: 8];
+    end
+  end
+
+  for (genvar part = 0; part < 3; part++) begin : g_high_piece
+    assign high_next[part] = operand_coefficient[31:16] * operand_position[8 * part +: 8] - {operand_high_correction[part], 16'd0};
+  end
+
+  // Only bits 49:0 of a product are kept, so the two top high pieces are
+  // cut to the bits below 2^50. The top piece is the product of two signed
+  // values, and its second correction lies above bit 9.
+  assign high_3_next = operand_coefficient[25:16] * operand_position[31:24] - {operand_top_correction, 8'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -203,10 +248,46 @@ module csu_transform (
       piece_first     <= operand_first;
       piece_last      <= operand_last;
       piece_dimension <= operand_dimension;
-      piece_low_low   <= low_low;
-      piece_high_low  <= high_low[31:0];
-      piece_low_high  <= low_high[31:0];
-      piece_high_high <= high_high[17:0];
+      piece_low       <= low_next;
+      piece_high      <= high_next[1:0];
+      piece_high_2    <= high_next[2][17:0];
+      piece_high_3    <= high_3_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Partial sums
+  // --------------------------------------------------------------------------
+
+  // Signed pieces are extended by inverting their top bit and adding the
+  // matching negative constant, which keeps replicated sign bits out of the
+  // adder trees.
+  assign partial_low_next  = {26'd0, piece_low[0]}
+                           + {18'd0, piece_low[1], 8'd0}
+                           + {10'd0, piece_low[2], 16'd0}
+                           + {2'd0, ~piece_low[3][23], piece_low[3][22:0], 24'd0}
+                           + 50'h3_8000_0000_0000;
+  assign partial_high_next = {10'd0, ~piece_high[0][23], piece_high[0][22:0]}
+                           + {2'd0, ~piece_high[1][23], piece_high[1][22:0], 8'd0}
+                           + {piece_high_2, 16'd0}
+                           + {piece_high_3, 24'd0}
+                           + 34'h3_7F80_0000;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partial_valid <= 1'b0;
+    end else if (advance) begin
+      partial_valid <= piece_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & piece_valid) begin
+      partial_first     <= piece_first;
+      partial_last      <= piece_last;
+      partial_dimension <= piece_dimension;
+      partial_low       <= partial_low_next;
+      partial_high      <= partial_high_next;
     end
   end
 
@@ -214,31 +295,28 @@ module csu_transform (
   // Product modulo 2^50
   // --------------------------------------------------------------------------
 
-  assign product_upper = {18'd0, piece_low_low[31:16]}
-                       + {{2{piece_high_low[31]}}, piece_high_low}
-                       + {{2{piece_low_high[31]}}, piece_low_high}
-                       + {piece_high_high, 16'd0};
-
   always_ff @(posedge clk) begin
     if (rst) begin
       product_valid <= 1'b0;
     end else if (advance) begin
-      product_valid <= piece_valid;
+      product_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance & piece_valid) begin
-      product_first     <= piece_first;
-      product_last      <= piece_last;
-      product_dimension <= piece_dimension;
-      product           <= {product_upper, piece_low_low[15:0]};
+    if (advance & partial_valid) begin
+      product_first     <= partial_first;
+      product_last      <= partial_last;
+      product_dimension <= partial_dimension;
+      product           <= partial_low + {partial_high, 16'd0};
     end
   end
 
   // --------------------------------------------------------------------------
   // Sum and fraction
   // --------------------------------------------------------------------------
+
+  assign sum_base = product_first ? 50'd0 : sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -251,18 +329,20 @@ module csu_transform (
   always_ff @(posedge clk) begin
     if (advance & product_valid) begin
       sum_dimension <= product_dimension;
-      if (product_first) begin
-        sum <= product;
-      end else begin
-        sum <= sum + product;
-      end
+      sum           <= sum_base + product;
+      case (product_dimension)
+        DIMENSION_X: sum_size <= cfg_kx;
+        DIMENSION_Y: sum_size <= cfg_ky;
+        default:     sum_size <= {1'b0, cfg_kz};
+      endcase
     end
   end
 
   assign fraction_valid     = sum_done;
   assign fraction_dimension = sum_dimension;
+  assign fraction_size      = sum_size;
   assign fraction           = sum[49:18];
 
-  assign busy = atom_loaded | operand_valid | piece_valid | product_valid | sum_done;
+  assign busy = atom_loaded | operand_valid | piece_valid | partial_valid | product_valid | sum_done;
 
 endmodule

@@ -14,13 +14,15 @@ module csu_wrap #(
   input  logic [3:0][15:0]       result_weight,
   input  logic [3:0][3:0]        result_grid,
   input  logic [1:0]             result_collide,
-  input  logic [31:0]            result_charge,
+
+  input  logic                   charge_valid,
+  input  logic [1:0]             charge_index,
+  input  logic [31:0]            charge_product,
 
   output logic                   group_valid,
   output logic [1:0][15:0]       group_weight_x,
   output logic [1:0][15:0]       group_weight_y,
-  output logic [1:0][15:0]       group_weight_z,
-  output logic [31:0]            group_charge,
+  output logic [1:0][31:0]       group_qz,
 
   output logic                   operand_valid,
   output logic                   product_valid,
@@ -39,26 +41,26 @@ module csu_wrap #(
   localparam logic [1:0] DIMENSION_X = 2'd0;
   localparam logic [1:0] DIMENSION_Y = 2'd1;
   localparam logic [1:0] DIMENSION_Z = 2'd2;
-  localparam int         STAGES      = 4;
+  localparam int         STAGES      = 5;
 
   logic [1:0][3:0][15:0]         entry_weight_x;
   logic [1:0][3:0][15:0]         entry_weight_y;
-  logic [1:0][3:0][15:0]         entry_weight_z;
   logic [1:0][3:0][3:0]          entry_grid_x;
   logic [1:0][3:0][3:0]          entry_grid_y;
   logic [1:0][3:0][3:0]          entry_grid_z;
   logic [1:0][1:0]               entry_collide_x;
   logic [1:0][1:0]               entry_collide_y;
   logic [1:0][1:0]               entry_collide_z;
-  logic [1:0][31:0]              entry_charge;
-  logic [1:0]                    entry_full;
+  logic [7:0][31:0]              entry_qz;
+  logic [1:0]                    entry_dimensions_ready;
+  logic [1:0]                    entry_charge_ready;
   logic                          write_entry;
+  logic                          charge_entry;
   logic                          read_entry;
   logic                          result_write;
 
   logic [3:0][15:0]              read_weight_x;
   logic [3:0][15:0]              read_weight_y;
-  logic [3:0][15:0]              read_weight_z;
   logic [3:0][3:0]               read_grid_x;
   logic [3:0][3:0]               read_grid_y;
   logic [3:0][3:0]               read_grid_z;
@@ -132,7 +134,11 @@ module csu_wrap #(
   // Atom buffer
   // --------------------------------------------------------------------------
 
-  assign result_ready = ~entry_full[write_entry];
+  // An entry is free again once its last group has issued. The index unit
+  // stalls on a full entry only with the z result, the first of an atom.
+  // Charge products arrive in atom order, so their entry pointer advances
+  // after the fourth product just as the write pointer does after x.
+  assign result_ready = ~entry_dimensions_ready[write_entry];
   assign result_write = result_valid & result_ready;
 
   always_ff @(posedge clk) begin
@@ -147,16 +153,16 @@ module csu_wrap #(
       entry_collide_y[write_entry] <= result_collide;
     end
     if (result_write & (result_dimension == DIMENSION_Z)) begin
-      entry_weight_z[write_entry]  <= result_weight;
       entry_grid_z[write_entry]    <= result_grid;
       entry_collide_z[write_entry] <= result_collide;
-      entry_charge[write_entry]    <= result_charge;
+    end
+    if (charge_valid) begin
+      entry_qz[{charge_entry, charge_index}] <= charge_product;
     end
   end
 
   assign read_weight_x  = entry_weight_x[read_entry];
   assign read_weight_y  = entry_weight_y[read_entry];
-  assign read_weight_z  = entry_weight_z[read_entry];
   assign read_grid_x    = entry_grid_x[read_entry];
   assign read_grid_y    = entry_grid_y[read_entry];
   assign read_grid_z    = entry_grid_z[read_entry];
@@ -171,7 +177,7 @@ module csu_wrap #(
   // A group with colliding pairs in n dimensions issues one cycle for each
   // value of the offset bits of those dimensions. With four lanes a group
   // without collisions is split along z to give its two cycles.
-  assign group_valid   = entry_full[read_entry];
+  assign group_valid   = entry_dimensions_ready[read_entry] & entry_charge_ready[read_entry];
   assign group_collide = {read_collide_z[group[2]], read_collide_y[group[1]], read_collide_x[group[0]]};
 
   if (LANES == 8) begin : g_mask_eight
@@ -182,20 +188,27 @@ module csu_wrap #(
     assign group_conflict = (pattern != 3'd0) & (pattern != (group_mask & (~group_mask + 3'd1)));
   end
 
+  // Next subset of the mask, in increasing order
   assign group_last_cycle = pattern == group_mask;
   assign pattern_next     = group_last_cycle ? 3'd0 : ((pattern | ~group_mask) + 3'd1) & group_mask;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_full  <= 2'b00;
-      write_entry <= 1'b0;
-      read_entry  <= 1'b0;
-      group       <= 3'd0;
-      pattern     <= 3'd0;
+      entry_dimensions_ready <= 2'b00;
+      entry_charge_ready     <= 2'b00;
+      write_entry            <= 1'b0;
+      charge_entry           <= 1'b0;
+      read_entry             <= 1'b0;
+      group                  <= 3'd0;
+      pattern                <= 3'd0;
     end else begin
       if (result_write & (result_dimension == DIMENSION_X)) begin
-        entry_full[write_entry] <= 1'b1;
-        write_entry             <= ~write_entry;
+        entry_dimensions_ready[write_entry] <= 1'b1;
+        write_entry                         <= ~write_entry;
+      end
+      if (charge_valid & (charge_index == 2'd3)) begin
+        entry_charge_ready[charge_entry] <= 1'b1;
+        charge_entry                     <= ~charge_entry;
       end
       if (group_valid) begin
         pattern <= pattern_next;
@@ -203,8 +216,9 @@ module csu_wrap #(
           group <= group + 3'd1;
         end
         if (group_last_cycle & (group == 3'd7)) begin
-          entry_full[read_entry] <= 1'b0;
-          read_entry             <= ~read_entry;
+          entry_dimensions_ready[read_entry] <= 1'b0;
+          entry_charge_ready[read_entry]     <= 1'b0;
+          read_entry                         <= ~read_entry;
         end
       end
     end
@@ -212,11 +226,10 @@ module csu_wrap #(
 
   assign group_weight_x = group[0] ? read_weight_x[3:2] : read_weight_x[1:0];
   assign group_weight_y = group[1] ? read_weight_y[3:2] : read_weight_y[1:0];
-  assign group_weight_z = group[2] ? read_weight_z[3:2] : read_weight_z[1:0];
+  assign group_qz       = {entry_qz[{read_entry, group[2], 1'b1}], entry_qz[{read_entry, group[2], 1'b0}]};
   assign group_grid_x   = group[0] ? read_grid_x[3:2] : read_grid_x[1:0];
   assign group_grid_y   = group[1] ? read_grid_y[3:2] : read_grid_y[1:0];
   assign group_grid_z   = group[2] ? read_grid_z[3:2] : read_grid_z[1:0];
-  assign group_charge   = entry_charge[read_entry];
 
   // --------------------------------------------------------------------------
   // Slot pipeline
@@ -257,7 +270,8 @@ module csu_wrap #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign product_offset[lane] = point_offset(lane, slot_mask[1], slot_pattern[1]);
     assign lane_enable[lane]    = point_active(lane, slot_valid[2], slot_mask[2], slot_pattern[2])
-                                | point_active(lane, slot_valid[3], slot_mask[3], slot_pattern[3]);
+                                | point_active(lane, slot_valid[3], slot_mask[3], slot_pattern[3])
+                                | point_active(lane, slot_valid[4], slot_mask[4], slot_pattern[4]);
   end
 
   // --------------------------------------------------------------------------
@@ -265,11 +279,11 @@ module csu_wrap #(
   // --------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_issue
-    assign issue_offset[lane] = point_offset(lane, slot_mask[3], slot_pattern[3]);
-    assign issue_active[lane] = point_active(lane, slot_valid[3], slot_mask[3], slot_pattern[3]);
-    assign issue_grid_x[lane] = issue_offset[lane][0] ? slot_grid_x[3][1] : slot_grid_x[3][0];
-    assign issue_grid_y[lane] = issue_offset[lane][1] ? slot_grid_y[3][1] : slot_grid_y[3][0];
-    assign issue_grid_z[lane] = issue_offset[lane][2] ? slot_grid_z[3][1] : slot_grid_z[3][0];
+    assign issue_offset[lane] = point_offset(lane, slot_mask[4], slot_pattern[4]);
+    assign issue_active[lane] = point_active(lane, slot_valid[4], slot_mask[4], slot_pattern[4]);
+    assign issue_grid_x[lane] = issue_offset[lane][0] ? slot_grid_x[4][1] : slot_grid_x[4][0];
+    assign issue_grid_y[lane] = issue_offset[lane][1] ? slot_grid_y[4][1] : slot_grid_y[4][0];
+    assign issue_grid_z[lane] = issue_offset[lane][2] ? slot_grid_z[4][1] : slot_grid_z[4][0];
     assign issue_bank[lane]   = {issue_grid_z[lane][0], issue_grid_y[lane][0], issue_grid_x[lane][0]};
     assign issue_addr[lane]   = {issue_grid_x[lane][3:1], issue_grid_y[lane][3:1], issue_grid_z[lane][2]};
     assign issue_half[lane]   = issue_grid_z[lane][1];
@@ -304,6 +318,6 @@ module csu_wrap #(
     end
   end
 
-  assign busy = (|entry_full) | (|slot_valid) | (|bank_valid);
+  assign busy = (|entry_dimensions_ready) | (|slot_valid) | (|bank_valid);
 
 endmodule
