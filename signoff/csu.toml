@@ -4,6 +4,7 @@
 
 include = "signoff/csu.limits.toml"
 design  = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/csu/base/1_2_yosys.v"
@@ -11,9 +12,103 @@ odb   = "build/flow/results/asap7/csu/base/6_final.odb"
 gds   = "build/flow/results/asap7/csu/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/csu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/csu.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# Every port is driven by a four-drive buffer and loads 4 fF, as the
+# constraints set them.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# In shift the functional ports keep their budgets of mode func.
+[[timing.port]]
+name      = "atom_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "mesh_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+# The scan ports face a tester: 400 ps at speed, 4 ns at the shift clock.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, their chains and the test enables of the clock gates are added by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "each reset pin is sampled by the two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "in shift the synchronizer flops are scan cells and take the chain instead of the pin"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+mode     = "func"
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------------
 
+# Power and drop read a copy of the kit's view without its placeholder
+# internal power; the limits count 1.5 mW for each bank instead.
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+lib   = { typical = "build/flow/lib/fakeregfile_128x64.lib" }

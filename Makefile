@@ -1,0 +1,193 @@
+#==========================================================================
+# Makefile  Build, check and hand-off targets of csu
+#==========================================================================
+
+SHELL      := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME  ?= /opt/orfs/flow
+VARIANT    ?= base
+
+FLOW_BUILD := build/flow
+RESULTS    := $(FLOW_BUILD)/results/asap7/csu/$(VARIANT)
+LOGS       := $(FLOW_BUILD)/logs/asap7/csu/$(VARIANT)
+REPORTS    := $(FLOW_BUILD)/reports/asap7/csu/$(VARIANT)
+STAMPS     := $(FLOW_BUILD)/stamps/$(VARIANT)
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
+# list goes on the command line.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Runs repeat exactly only at a fixed thread count.
+ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+              WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+              FLOW_VARIANT=$(VARIANT) \
+              NUM_CORES=8 \
+              DONT_USE_CELLS="$(DONT_USE)" \
+              $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+
+OPENROAD   := openroad -no_splash -exit -threads 8
+
+.PHONY: all synth floorplan place-gp place cts route final \
+        ci-place check-placed check-floorplan check-floorplan-fault place-report \
+        handoff macro-power-lib clean-flow FORCE
+
+all: final
+
+#--------------------------------------------------------------------------
+# Stage inputs
+#--------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs changes. Dates are not
+# used, because the checkout is laid anew while build/ may be kept.
+RTL_FILES       := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv rtl/*.svh)))
+SYNTH_INPUTS    := $(RTL_FILES) flow/synth.tcl
+FLOORPLAN_INPUTS := flow/config.mk constraints/csu.sdc flow/floorplan.tcl flow/scan_replace.tcl \
+                    flow/macros.tcl flow/pdn.tcl flow/rc.tcl
+PLACE_GP_INPUTS := flow/config.mk flow/pins.tcl flow/supply_connect.tcl
+PLACE_INPUTS    := flow/config.mk
+CTS_INPUTS      := flow/config.mk
+ROUTE_INPUTS    := flow/config.mk
+FINAL_INPUTS    := flow/config.mk
+
+# Synthesis reads only the design and synthesis settings of config.mk.
+SYNTH_SETTINGS  := sed -n '/^\# Design/,/^\# Floorplan/p' flow/config.mk
+
+# $(1) stage, $(2) inputs, $(3) previous stage, $(4) command whose output counts too
+define stage_hash
+$(STAMPS)/$(1).hash: FORCE $(if $(3),$(STAMPS)/$(3).hash)
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2) ; echo "VARIANT=$(VARIANT)" ; $(if $(3),cat $(STAMPS)/$(3).hash ;) $(if $(4),$(4) ;) } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_hash,synth,$(SYNTH_INPUTS),,$(SYNTH_SETTINGS)))
+$(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),synth))
+$(eval $(call stage_hash,place_gp,$(PLACE_GP_INPUTS),floorplan))
+$(eval $(call stage_hash,place,$(PLACE_INPUTS),place_gp))
+$(eval $(call stage_hash,cts,$(CTS_INPUTS),place))
+$(eval $(call stage_hash,route,$(ROUTE_INPUTS),cts))
+$(eval $(call stage_hash,final,$(FINAL_INPUTS),route))
+
+#--------------------------------------------------------------------------
+# Flow stages
+#--------------------------------------------------------------------------
+
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place-gp:  $(STAMPS)/place_gp.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys
+	cp $< $@
+
+# The constraints enter here, so that a change to them keeps the netlist.
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	cp constraints/csu.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $< $@
+
+$(STAMPS)/place_gp.done: $(STAMPS)/place_gp.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $< $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/place_gp.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $< $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts
+	cp $< $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-route
+	cp $< $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) do-finish do-gds
+	cp $< $@
+
+#--------------------------------------------------------------------------
+# Checks after global placement
+#--------------------------------------------------------------------------
+
+PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
+
+# Every mode of the constraints is read on the placed database.
+check-placed: place-gp
+	@for mode in flow func shift; do \
+	  CHECK_ODB=$(CURDIR)/$(PLACED_ODB) CHECK_SDC=$(CURDIR)/constraints/csu.sdc SIGNOFF_MODE=$$mode \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode \
+	    || exit 1; \
+	done
+
+check-floorplan: place-gp
+	CHECK_ODB=$(PLACED_ODB) CHECK_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb \
+	CHECK_FAULT=$(FAULT) \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan$(if $(FAULT),_$(FAULT)).log
+
+# The check must fail on a turned bank and on a moved pin.
+check-floorplan-fault: place-gp
+	@for fault in turn_bank move_pin; do \
+	  if $(MAKE) --no-print-directory check-floorplan FAULT=$$fault; then \
+	    echo "check_floorplan passed with fault $$fault"; exit 1; \
+	  fi; \
+	done; echo "check_floorplan failed on every fault, as it must"
+
+# Timing, unit places, density and pictures of the placed design
+place-report: place-gp
+	REPORT_ODB=$(CURDIR)/$(PLACED_ODB) REPORT_SDC=$(CURDIR)/constraints/csu.sdc \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_place_gp
+	REPORT_ODB=$(PLACED_ODB) $(OPENROAD) flow/report_units.tcl | tee $(REPORTS)/units_place_gp.txt
+	mkdir -p $(FLOW_BUILD)/images/$(VARIANT)
+	IMAGE_ODB=$(PLACED_ODB) IMAGE_DIR=$(FLOW_BUILD)/images/$(VARIANT) QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -no_splash -gui flow/images.tcl
+
+ci-place: check-placed check-floorplan
+	signoff run signoff/csu.toml --early $(PLACED_ODB)
+
+#--------------------------------------------------------------------------
+# Hand-off views
+#--------------------------------------------------------------------------
+
+HANDOFF    := build/handoff
+
+# Each Liberty view is written in a session with its own corner alone,
+# because with both loaded the fast view takes the slow clock-to-output.
+handoff: final
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds  $(HANDOFF)/csu.gds
+	cp $(RESULTS)/6_final.v    $(HANDOFF)/csu.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/csu.spef
+	cp constraints/csu.sdc     $(HANDOFF)/csu.sdc
+	$(ORFS) do-generate_abstract CORNERS=slow \
+	  'SLOW_LIB_FILES=$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	$(ORFS) do-generate_abstract CORNERS=fast \
+	  'FAST_LIB_FILES=$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+	cp $(RESULTS)/csu_slow.lib $(HANDOFF)/csu_slow.lib
+	cp $(RESULTS)/csu_fast.lib $(HANDOFF)/csu_fast.lib
+	cp $(RESULTS)/csu.lef      $(HANDOFF)/csu.lef
+
+#--------------------------------------------------------------------------
+# Bank Liberty for power
+#--------------------------------------------------------------------------
+
+# The kit's clock-pin energy of the bank is a placeholder. Power and drop
+# use a copy without its internal power tables and count the bank apart.
+macro-power-lib: $(FLOW_BUILD)/lib/fakeregfile_128x64.lib
+
+$(FLOW_BUILD)/lib/fakeregfile_128x64.lib: flow/strip_internal_power.tcl
+	mkdir -p $(dir $@)
+	tclsh flow/strip_internal_power.tcl \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results/asap7/csu/$(VARIANT) $(LOGS) $(REPORTS) $(STAMPS) \
+	  $(FLOW_BUILD)/objects/asap7/csu/$(VARIANT)
+
+FORCE:

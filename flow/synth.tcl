@@ -1,0 +1,76 @@
+#==========================================================================
+# synth.tcl  Yosys synthesis of csu with clock gating
+#==========================================================================
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# SLVT is left to timing repair, so synthesis maps to LVT alone
+lappend lib_dont_use_args -dont_use *_ASAP7_75t_SL
+lappend abc_args -dont_use *_ASAP7_75t_SL
+
+#--------------------------------------------------------------------------
+# Coarse synthesis, every module kept
+#--------------------------------------------------------------------------
+
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+
+synth -run :fine
+keep_hierarchy
+synth -flatten -run coarse:fine {*}$synth_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+
+chformal -remove
+delete t:\$print
+
+#--------------------------------------------------------------------------
+# Clock gates
+#--------------------------------------------------------------------------
+
+# SE is tied low here and moved to scan_en by the scan script ahead of the
+# floorplan, together with the gates that the RTL instantiates.
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE
+
+#--------------------------------------------------------------------------
+# Register names
+#--------------------------------------------------------------------------
+
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+#--------------------------------------------------------------------------
+# Technology mapping
+#--------------------------------------------------------------------------
+
+if { [env_var_exists_and_non_empty ADDER_MAP_FILE] } {
+  extract_fa
+  techmap -map $::env(ADDER_MAP_FILE)
+  techmap
+  opt -fast -purge
+}
+
+techmap -map $::env(LATCH_MAP_FILE)
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+log_cmd abc {*}$abc_args
+
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+#--------------------------------------------------------------------------
+# Reports and netlist
+#--------------------------------------------------------------------------
+
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
