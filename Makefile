@@ -30,7 +30,8 @@ OPENROAD   := openroad -no_splash -exit -threads 8
 
 .PHONY: all synth floorplan place-gp place cts route final \
         ci-place check-placed check-floorplan check-floorplan-fault place-report \
-        handoff macro-power-lib clean-flow FORCE
+        handoff macro-power-lib clean-flow FORCE \
+        ci model model-test four-state signoff-function
 
 all: final
 
@@ -148,7 +149,7 @@ place-report: place-gp
 	IMAGE_ODB=$(PLACED_ODB) IMAGE_DIR=$(FLOW_BUILD)/images/$(VARIANT) QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -no_splash -gui flow/images.tcl
 
-ci-place: check-placed check-floorplan
+ci-place: check-placed check-floorplan macro-power-lib
 	signoff run signoff/csu.toml --early $(PLACED_ODB)
 
 #--------------------------------------------------------------------------
@@ -185,6 +186,39 @@ $(FLOW_BUILD)/lib/fakeregfile_128x64.lib: flow/strip_internal_power.tcl
 	mkdir -p $(dir $@)
 	tclsh flow/strip_internal_power.tcl \
 	  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+
+#--------------------------------------------------------------------------
+# Verification
+#--------------------------------------------------------------------------
+
+# Murphi models of the slice and the timestep sequence, outside CI
+model:
+	model/murphi/run.sh
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+four-state:
+	scripts/four_state.sh
+
+# lock, design, bench, coverage and mutants need only the sources
+signoff-function:
+	signoff run signoff/csu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Every step runs, and the last line counts them.
+CI_STEPS := model-test four-state signoff-function ci-place check-floorplan-fault
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci step $$step: passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci step $$step: FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results/asap7/csu/$(VARIANT) $(LOGS) $(REPORTS) $(STAMPS) \
