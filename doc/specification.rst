@@ -64,7 +64,7 @@ The units in data flow order are listed in the following table.
      - 1 atom per 8 cycles
    * - Index
      - ``csu_index``
-     - grid index and four B-spline weights per dimension
+     - grid index, four B-spline weights per dimension, and the four charge products qz of the atom
      - 1 atom per 8 cycles
    * - Wrap
      - ``csu_wrap``
@@ -72,7 +72,7 @@ The units in data flow order are listed in the following table.
      - 8 points per cycle
    * - Weights
      - ``csu_weights``
-     - weight products wxy and qz of each group
+     - weight products wxy of each group, passed with the group's qz pair
      - 1 group per cycle
    * - Lanes
      - ``csu_lane``
@@ -178,7 +178,7 @@ Two adjacent offsets of one dimension have different parity unless the pair wrap
 
 The cycles beyond the group's minimum (1 at LANES = 8, 2 at LANES = 4) are conflict cycles, counted in CONFLICTS. For example, at Kx = Ky = 9, Kz = 5 and m = (2, 2, 2) the offsets give the indices (8, 0, 1, 2) in x and y and (4, 0, 1, 2) in z. Group (0, 0, 0) puts all eight points into bank 0 and takes 8 cycles. The atom takes 27 cycles with 19 conflict cycles at LANES = 8, and 28 cycles with 12 conflict cycles at LANES = 4. With even dimensions an atom takes 8 cycles at LANES = 8 and 16 at LANES = 4.
 
-The wrap unit computes the bank of every point and the one-hot crossbar selects one cycle ahead of the lanes. The crossbar carries only the product, the word address and the half, so the SRAM read never crosses the die.
+The wrap unit computes the bank of every point and the one-hot crossbar selects one cycle ahead of the lanes. It registers each bank's word address, half and valid at the stage of the lane registers, so the crossbar itself selects only the 32-bit product. Only the product, the word address and the half cross to the slices, so the SRAM read never crosses the die.
 
 Accumulate Pipeline
 ===================
@@ -225,9 +225,9 @@ The kit's view gives each clock pin a placeholder energy of 1.345 pJ per edge, a
 Size
 ====
 
-The estimate at LANES = 8 is 42,000 synthesized cells and about 50,000 placed cells with scan, clock tree and repair buffers, of which about 10,500 are flops. The largest parts are the lanes (about 12,000 cells), the front end (8,000), the accumulate slices (7,000), the readout with its buffer (3,000) and the crossbar (3,000). The measured counts are recorded in the run records.
+The plan estimated 42,000 synthesized cells at LANES = 8 and about 50,000 placed cells with scan, clock tree and repair buffers, of which about 10,500 flops. The largest parts were to be the lanes (about 12,000 cells), the front end (8,000), the accumulate slices (7,000), the readout with its buffer (3,000) and the crossbar (3,000). The first synthesis gave 75,508 cells at LANES = 8. At LANES = 4, with the front end split into more stages for 889 ps and ABC's delay script, the block has 92,969 synthesized and 92,999 placed cells (9,394 flops) in 11,829 um2 of standard cells. The run records give the counts by unit.
 
-The area estimate is 7,400 um2 of standard cells and 2,250 um2 of SRAM. At a starting utilization of 47% (standard cells and macros over the core) the core is about 19,700 um2, or about 160 x 123 um at 1.3:1. The outline is fixed at RTL freeze from the measured area.
+The plan estimated 7,400 um2 of standard cells and 2,250 um2 of SRAM, a core of about 19,700 um2 (160 x 123 um at 1.3:1) at a starting utilization of 47% (standard cells and macros over the core). The floorplan script sizes the core from the synthesized area at 47%, which now gives 195.7 x 151.2 um. The outline is fixed at RTL freeze from the measured area.
 
 Floorplan
 =========

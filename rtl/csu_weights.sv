@@ -1,5 +1,5 @@
 // ============================================================================
-// csu_weights.sv : weight products wxy and qz of each group
+// csu_weights.sv : group products wxy and lane operands
 // ============================================================================
 
 module csu_weights #(

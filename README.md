@@ -40,7 +40,7 @@ Macro power is the 1.5 mW per bank that the requirements count, not the kit's pl
 - The full `signoff run signoff/csu.toml`, with power, IR drop, DRC and LVS, and the idle power ratio from the bench's idle run.
 - Scan chain stitching and the scan shift simulation through every chain.
 - The placed cell count is almost twice the planned 50,000 (runs/r3_placed_timing.rst).
-- Surviving mutants that no port-level test can reach are explained in the run logs of `signoff --only mutants`: bit 15 of a lane's weight product is never set, since the product never exceeds 29,128.
+- Surviving mutants: the last draw left one, `u_front.u_index.advance` stuck at 1 where it enables the index unit's charge queue. The extra writes happen only while the transform holds the charge and the write pointer stands still, so they store the same value into a free entry, and no port-level test can see them. This rests on reasoning, not on a proof. An earlier draw left bit 15 of a lane's weight product stuck at 0, which is equivalent because wxy never exceeds 29,128.
 
 ## Tools
 
