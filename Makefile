@@ -160,12 +160,13 @@ HANDOFF    := build/handoff
 
 # Each Liberty view is written in a session with its own corner alone,
 # because with both loaded the fast view takes the slow clock-to-output.
+# The SDC is the flow's written copy, which needs no sign-off helpers.
 handoff: final
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.gds  $(HANDOFF)/csu.gds
 	cp $(RESULTS)/6_final.v    $(HANDOFF)/csu.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/csu.spef
-	cp constraints/csu.sdc     $(HANDOFF)/csu.sdc
+	cp $(RESULTS)/6_final.sdc  $(HANDOFF)/csu.sdc
 	$(ORFS) do-generate_abstract CORNERS=slow \
 	  'SLOW_LIB_FILES=$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 	$(ORFS) do-generate_abstract CORNERS=fast \

@@ -9,6 +9,25 @@ Cause and Fix
 
 Runs R1 and R2 missed the period at global placement by 315 ps and 193 ps. Two causes were found in the worst paths. The index unit formed each B-spline weight from the cubic products and the division by six in one stage, and ABC's speed script mapped the adders of the lanes and the transform into long chains of complex gates. The front end was split into more stages where the paths ran long (index, transform, weights, wrap and lanes, commit 88fb382), and synthesis now uses ABC's delay script (``ABC_AREA = 1`` in ``flow/config.mk``), which met the period where the speed script missed by 193 ps, for about 23% more cell area. The bench passes all twelve runs on the pipelined RTL.
 
+The choice of ABC script was judged on one netlist of the pipelined RTL at global placement, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ABC script
+     - Std-cell area (um2)
+     - WNS (ps)
+     - TNS (ns)
+   * - speed (``ABC_AREA = 0``)
+     - 8,580
+     - -193
+     - -29.3
+   * - delay (``ABC_AREA = 1``)
+     - 10,522
+     - +23
+     - 0
+
 Figures
 =======
 
@@ -73,7 +92,7 @@ Floorplan
 
 The early sign-off (``signoff run --early`` on the placed database) passed lock, placement, exceptions, constrained and sdc in both modes. The floorplan check passed all 89 items, including utilization, aspect ratio, bank rows and orientation, pin sides and ranges, routing layers, scan flops and clock gate test enables.
 
-The density map (``images/placed_density.png``) shows the standard cells between 50% and 65% of the free area across the centre band, with no hot spot beside the banks. The lanes sit between 0.42 and 0.90 of the core width, further east than the plan's 0.28 to 0.55, next to the crossbar and the slices that they feed. The index and transform units fill the west third as planned, and the readout sits at 0.75 W. No region guide was added, since timing met without one.
+The density map (``images/placed_density.png``) shows the standard cells between 50% and 65% of the free area across the centre band, with no hot spot beside the banks. The lanes sit between 0.42 and 0.90 of the core width, further east than the plan's 0.28 to 0.55, next to the crossbar and the slices that they feed. The index and transform units fill the west third as planned, and the readout sits at 0.75 W. No region guide was added, since timing met without one. The eight accumulate slices (1,640 um2 with their gates) do not fit the 15 um channels between the banks of each pair, where about 410 um2 per pair is free after the halos, so they spill into the centre band next to their banks. The channel width of the plan or its wording has to change before RTL freeze.
 
 .. image:: images/placed_placement.png
 

@@ -55,15 +55,23 @@ output_ns = [0.0, 0.890]
 
 # The scan ports face a tester: 400 ps at speed, 4 ns at the shift clock.
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
 modes     = ["func"]
 input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
 output_ns = [0.0, 4.0]
 
 # ----------------------------------------------------------------------------
