@@ -5,7 +5,7 @@
 SHELL      := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 FLOW_HOME  ?= /opt/orfs/flow
-VARIANT    ?= base
+VARIANT    ?= main
 
 FLOW_BUILD := build/flow
 RESULTS    := $(FLOW_BUILD)/results/asap7/csu/$(VARIANT)
@@ -26,9 +26,15 @@ ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS="$(DONT_USE)" \
               $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 
+# From the clock tree on, setup is repaired at SS and hold at FF in one
+# session. The bank has a typical view only, which both corners read.
+TWO_CORNERS = CORNERS="slow fast" \
+              'SLOW_LIB_FILES=$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+              'FAST_LIB_FILES=$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
 OPENROAD   := openroad -no_splash -exit -threads 8
 
-.PHONY: all synth floorplan place-gp place cts route final \
+.PHONY: all synth floorplan place-gp place cts grt route final \
         ci-place check-placed check-floorplan check-floorplan-fault place-report \
         handoff macro-power-lib clean-flow FORCE \
         ci model model-test four-state signoff-function
@@ -45,11 +51,11 @@ RTL_FILES       := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/
 SYNTH_INPUTS    := $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := flow/config.mk constraints/csu.sdc flow/floorplan.tcl flow/scan_replace.tcl \
                     flow/macros.tcl flow/pdn.tcl flow/rc.tcl
-PLACE_GP_INPUTS := flow/config.mk flow/pins.tcl flow/supply_connect.tcl
+PLACE_GP_INPUTS := flow/config.mk flow/pins.tcl flow/supply_connect.tcl flow/scan_stitch.tcl
 PLACE_INPUTS    := flow/config.mk
-CTS_INPUTS      := flow/config.mk
-ROUTE_INPUTS    := flow/config.mk
-FINAL_INPUTS    := flow/config.mk
+CTS_INPUTS      := flow/clock_route.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/csu.sdc
+ROUTE_INPUTS    := flow/clock_route.mk
+FINAL_INPUTS    := flow/clock_route.mk
 
 # Synthesis reads only the design and synthesis settings of config.mk.
 SYNTH_SETTINGS  := sed -n '/^\# Design/,/^\# Floorplan/p' flow/config.mk
@@ -68,7 +74,8 @@ $(eval $(call stage_hash,floorplan,$(FLOORPLAN_INPUTS),synth))
 $(eval $(call stage_hash,place_gp,$(PLACE_GP_INPUTS),floorplan))
 $(eval $(call stage_hash,place,$(PLACE_INPUTS),place_gp))
 $(eval $(call stage_hash,cts,$(CTS_INPUTS),place))
-$(eval $(call stage_hash,route,$(ROUTE_INPUTS),cts))
+$(eval $(call stage_hash,grt,$(ROUTE_INPUTS),cts))
+$(eval $(call stage_hash,route,$(ROUTE_INPUTS),grt))
 $(eval $(call stage_hash,final,$(FINAL_INPUTS),route))
 
 #--------------------------------------------------------------------------
@@ -80,6 +87,7 @@ floorplan: $(STAMPS)/floorplan.done
 place-gp:  $(STAMPS)/place_gp.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
+grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
 final:     $(STAMPS)/final.done
 
@@ -102,15 +110,20 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/place_gp.done
 	cp $< $@
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
-	$(ORFS) do-cts
+	$(ORFS) $(TWO_CORNERS) do-cts
 	cp $< $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
-	$(ORFS) do-route
+# Detailed routing starts from a global route that is judged first.
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
+	$(ORFS) $(TWO_CORNERS) do-5_1_grt
+	cp $< $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
+	$(ORFS) $(TWO_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
-	$(ORFS) do-finish do-gds
+	$(ORFS) $(TWO_CORNERS) do-finish do-gds
 	cp $< $@
 
 #--------------------------------------------------------------------------

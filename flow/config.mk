@@ -77,3 +77,17 @@ export IO_PLACER_H            = M4 M6
 export IO_PLACER_V            = M5 M7
 export POST_GLOBAL_PLACE_TCL  = $(CSU_FLOW)/supply_connect.tcl
 export POST_RESIZE_TCL        = $(CSU_FLOW)/supply_connect.tcl
+
+# Scan chains are stitched by location once the cells have a first place,
+# before the pins are placed.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CSU_FLOW)/scan_stitch.tcl
+
+# Stage reports are written by the project's own scripts.
+export SKIP_REPORT_METRICS    = 1
+
+#--------------------------------------------------------------------------
+# Clock trees, routing and finishing
+#--------------------------------------------------------------------------
+
+# Kept apart, so that a change there does not redo placement.
+include $(CSU_FLOW)/clock_route.mk

@@ -5,13 +5,26 @@
 source $::env(CSU_FLOW)/scan_replace.tcl
 
 #--------------------------------------------------------------------------
-# Core size
+# Outline
 #--------------------------------------------------------------------------
 
-# The core holds cells and banks at the starting utilization, on an outline
-# of 1.3:1 with the wide side east-west. Width is a multiple of 0.432 um
-# (8 sites, 9 M5 tracks) and height of 2.16 um (8 rows, 45 M4 tracks), so
-# that the banks can sit flush with the core edges and on track.
+# The outline was fixed at RTL freeze from the synthesized area (11,587.5 um2
+# of cells and 2,247.2 um2 of banks) at 47% utilization and 1.3:1. Width is
+# a multiple of 0.432 um (8 sites, 9 M5 tracks) and height of 2.16 um
+# (8 rows, 45 M4 tracks), so that the banks sit flush with the core edges
+# and on track.
+set core_width  195.696
+set core_height 151.200
+set margin      $::env(CSU_CORE_MARGIN)
+
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
+  [expr { 2 * $margin + $core_width }] [expr { 2 * $margin + $core_height }]]
+
+#--------------------------------------------------------------------------
+# Starting utilization
+#--------------------------------------------------------------------------
 
 # Synthesis buffers are removed before the area is measured, because the
 # flow removes them once the core is sized.
@@ -30,16 +43,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr { ($cell_area + $bank_area) / ($::env(CSU_UTILIZATION) / 100.0) }]
-set width     [expr { sqrt($core_area * $::env(CSU_ASPECT)) }]
-set width     [expr { round($width / 0.432) * 0.432 }]
-set height    [expr { round($width / $::env(CSU_ASPECT) / 2.16) * 2.16 }]
-set margin    $::env(CSU_CORE_MARGIN)
-
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr { $margin + $width }] [expr { $margin + $height }]]
-set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
-  [expr { 2 * $margin + $width }] [expr { 2 * $margin + $height }]]
-
 puts [format "Floorplan: cells %.1f um2, banks %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $bank_area $width $height [expr { 100 * ($cell_area + $bank_area) / ($width * $height) }]]
+  $cell_area $bank_area $core_width $core_height \
+  [expr { 100 * ($cell_area + $bank_area) / ($core_width * $core_height) }]]

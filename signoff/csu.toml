@@ -6,10 +6,20 @@ include = "signoff/csu.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The idle run's power comes from the same analysis:
+#   signoff run signoff/csu.toml --only power -D workload=test=idle \
+#     -D from=idle_start_ns -D to=idle_end_ns --out build/signoff/idle
+[vars]
+variant  = "main"
+stage    = "6_final"
+workload = "test=workload"
+from     = "workload_start_ns"
+to       = "workload_end_ns"
+
 [files]
-synth = "build/flow/results/asap7/csu/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/csu/base/6_final.odb"
-gds   = "build/flow/results/asap7/csu/base/6_final.gds"
+synth = "build/flow/results/asap7/csu/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/csu/$variant/$stage.odb"
+gds   = "build/flow/results/asap7/csu/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -106,9 +116,9 @@ reason = "in shift the synchronizer flops are scan cells and take the chain inst
 
 [power]
 mode     = "func"
-workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
+workload = "$workload"
+from_ns  = "$from"
+to_ns    = "$to"
 
 # ----------------------------------------------------------------------------
 # Banks
