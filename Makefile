@@ -36,7 +36,8 @@ OPENROAD   := openroad -no_splash -exit -threads 8
 
 .PHONY: all synth floorplan place-gp place cts grt route final \
         ci-place check-placed check-floorplan check-floorplan-fault place-report \
-        handoff macro-power-lib clean-flow FORCE \
+        handoff macro-power-lib clean-flow FORCE final-images utilization-floorplan utilization-final \
+        clock-report power-idle power-ratio power-ratio-test scan-shift scan-shift-fault scan-shift-placed signoff-full \
         ci model model-test four-state signoff-function
 
 all: final
@@ -162,8 +163,88 @@ place-report: place-gp
 	IMAGE_ODB=$(PLACED_ODB) IMAGE_DIR=$(FLOW_BUILD)/images/$(VARIANT) QT_QPA_PLATFORM=offscreen \
 	  timeout 600 openroad -no_splash -gui flow/images.tcl
 
+# Pictures of the routed design
+final-images: final
+	mkdir -p $(FLOW_BUILD)/images/$(VARIANT)_final
+	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_DIR=$(FLOW_BUILD)/images/$(VARIANT)_final QT_QPA_PLATFORM=offscreen \
+	  timeout 900 openroad -no_splash -gui flow/images.tcl
+
 ci-place: check-placed check-floorplan macro-power-lib
 	signoff run signoff/csu.toml --early $(PLACED_ODB)
+
+#--------------------------------------------------------------------------
+# Measurements
+#--------------------------------------------------------------------------
+
+MEASURE := scripts/openroad_measure.sh
+
+utilization-floorplan: floorplan
+	REPORT_ODB=$(RESULTS)/2_floorplan.odb UTILIZATION_TARGET=47 UTILIZATION_TOLERANCE=1 \
+	  $(MEASURE) scripts/utilization.tcl | tee $(REPORTS)/utilization_floorplan.txt
+
+utilization-final: final
+	REPORT_ODB=$(RESULTS)/6_final.odb $(MEASURE) scripts/utilization.tcl | tee $(REPORTS)/utilization_final.txt
+
+# Skew, insertion and SLVT share, one session per corner
+clock-report: final
+	@for corner in SS FF; do \
+	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_CORNER=$$corner \
+	    $(MEASURE) scripts/clock_report.tcl | tee $(REPORTS)/clock_report_$$corner.txt || exit 1; \
+	done
+
+# The idle run's power, from the same analysis as the sign-off's own
+power-idle: final
+	signoff run signoff/csu.toml --only power -D workload=test=idle \
+	  -D from=idle_start_ns -D to=idle_end_ns --out build/signoff/idle
+
+# Standard-cell power of the idle run over that of the sustained workload
+# in the full sign-off run
+power-ratio:
+	python3 scripts/power_ratio.py build/signoff/full/report.json build/signoff/idle/report.json
+
+# The ratio script must fail on an idle figure over the limit.
+power-ratio-test:
+	python3 scripts/power_ratio.py tests/cases/power_sustained.json tests/cases/power_idle.json
+	@if python3 scripts/power_ratio.py tests/cases/power_sustained.json tests/cases/power_idle_high.json; then \
+	  echo "power_ratio.py passed an idle figure over the limit"; exit 1; fi
+
+#--------------------------------------------------------------------------
+# Scan shift
+#--------------------------------------------------------------------------
+
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_SHIFT   := build/scan_shift
+
+# Every chain on the final netlist, or on the netlist or database that
+# SCAN_NETLIST names
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_NETLIST)
+
+# The check must fail on a flop that leaves shift, an open chain and a
+# flop dropped from its chain.
+scan-shift-fault:
+	@mkdir -p $(SCAN_SHIFT)
+	@for fault in se cut swap; do \
+	  if scripts/scan_shift.sh $(SCAN_NETLIST) --break-chain 5 --fault $$fault > $(SCAN_SHIFT)/fault_$$fault.log; then \
+	    cat $(SCAN_SHIFT)/fault_$$fault.log; echo "scan_shift passed with fault $$fault"; exit 1; \
+	  fi; \
+	  grep -v ": PASS," $(SCAN_SHIFT)/fault_$$fault.log; \
+	  grep -qE "caught by: (simulation|trace|flop-count)" $(SCAN_SHIFT)/fault_$$fault.log \
+	    || { echo "scan_shift failed without catching fault $$fault"; exit 1; }; \
+	done; echo "scan_shift failed on every fault, as it must"
+
+# Chains of the placed database, as CI has no routed one
+scan-shift-placed: place-gp
+	$(MAKE) --no-print-directory scan-shift scan-shift-fault SCAN_NETLIST=$(PLACED_ODB)
+
+#--------------------------------------------------------------------------
+# Sign-off
+#--------------------------------------------------------------------------
+
+# Every check on the final layout, with the run's figures recorded in
+# runs/signoff.csv
+signoff-full: final
+	signoff run signoff/csu.toml --record --out build/signoff/full
 
 #--------------------------------------------------------------------------
 # Hand-off views
@@ -220,7 +301,8 @@ signoff-function:
 	signoff run signoff/csu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Every step runs, and the last line counts them.
-CI_STEPS := model-test four-state signoff-function ci-place check-floorplan-fault
+CI_STEPS := model-test power-ratio-test four-state signoff-function ci-place check-floorplan-fault \
+            utilization-floorplan scan-shift-placed
 
 ci:
 	@passed=0; failed=0; \

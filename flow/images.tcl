@@ -1,5 +1,5 @@
 #==========================================================================
-# images.tcl  Layout pictures of the placed design
+# images.tcl  Layout pictures of a placed or routed design
 #==========================================================================
 
 # Run as openroad -gui (offscreen), with IMAGE_ODB and IMAGE_DIR set.

@@ -95,6 +95,20 @@ stage  = "layout"
 reason = "scan flops, their chains and the test enables of the clock gates are added by the flow after synthesis"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the block answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words on word addresses, so the byte offset is not decoded"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
@@ -104,11 +118,6 @@ from   = ["rst_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "each reset pin is sampled by the two-flop synchronizer of its own domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "rst_reg_n"]
-modes  = ["shift"]
-reason = "in shift the synchronizer flops are scan cells and take the chain instead of the pin"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -8,6 +8,18 @@ The picture is the placed design of run R3: the eight banks stand in facing pair
 
 **Status: not signed off.** The design is taken through detailed placement. Clock trees, routing, GDS, the full sign-off run and the hand-off views have not been made yet.
 
+## RTL freeze and outline
+
+The RTL is frozen at commit 1a61961: `rtl/` has not changed since, and a later change needs a reason from a report, a review finding or a failing test. The outline was then fixed from the synthesized area (11,587.5 um2 of cells and 2,247.2 um2 of banks) at 47% starting utilization and 1.3:1, wide east-west, and `flow/floorplan.tcl` states it.
+
+| Figure | Value |
+|---|---|
+| Die width | 200.016 um |
+| Die height | 155.520 um |
+| die_area_um2 | 31,106.5 |
+| Core | 195.696 x 151.200 um (29,589.2 um2), 2.16 um inside the die |
+| Utilization at the floorplan | 47.2% with taps, 46.8% without (`make utilization-floorplan`) |
+
 ## Targets and results
 
 The table gives each target of the specification against the figure measured so far, with the run that measured it (commit 8300d45 unless noted).
