@@ -290,7 +290,7 @@ Every output comes from a flop at its edge. Every input reaches a flop at its ed
 Clock and Power
 ===============
 
-Each clock has one tree from its south pin. The SRAM clock pins are detached before tree synthesis and hung on the slice's branch about 50 ps early, which meets the SRAM's input hold with few buffers. The ``clk_reg`` tree is balanced to the mean insertion of ``clk``, because the register file feeds the core's configuration.
+Each clock has one tree of BUFx12 from its south pin. The SRAM clock pins are detached before tree synthesis and then driven by a copy of their slice's clock gate, placed beside the bank, on the same clock, enable and test enable. The plan asked for the banks to be clocked about 50 ps ahead of the slice's flops, which meets the SRAM's input hold with few buffers. The slice's branch below its gate is only two buffer levels deep, so the banks are clocked 25 to 34 ps ahead at SS, and hold repair covers the rest. The ``clk_reg`` tree is balanced to the mean insertion of ``clk`` by buffers at its root, because the register file feeds the core's configuration.
 
 Clock gates are ``csu_clock_gate`` wrappers. Every ICG, including those that synthesis makes for register enables, has its test enable on ``scan_en``, so that shift reaches every flop. The front end, each lane, each slice and the readout have their own gate, and synthesis gates every register enable. When the block waits, only the control, the input buffer's valid and the register file are clocked.
 
@@ -301,6 +301,6 @@ Cells are LVT by default. SLVT is used only where repair needs it, and stays at 
 Test
 ====
 
-Scan uses 16 chains, 15 on ``clk`` and one on ``clk_reg``, so no chain crosses clocks. ASAP7's scan flop has only QN, so chains invert. The SRAMs are not scanned, and no chain ends on a synchronizer's first stage.
+Scan uses 16 chains, 15 on ``clk`` and one on ``clk_reg``, so no chain crosses clocks. ASAP7's scan flop has only QN, so chains invert. The SRAMs are not scanned, and no chain ends on a synchronizer's first stage. The chains are stitched by location after the first global placement. The flops of ``clk`` are cut into fifteen strips of equal count from west to east, and each chain runs north through the west half of its strip and back south through the east half, so that both ends lie near the scan pins on the south edge. The chains hold 599 or 600 flops on ``clk`` and 407 on ``clk_reg``.
 
 The testbench is written from this specification and the Charge Spreader Interface, and checks the mesh, the beat stream and the counters against its own reference. Its sustained workload at even dimensions prints ``FIGURE cycles_per_atom`` and ``FIGURE updates_per_cycle`` and gives the activity for power, and an idle run gives the idle power figure. The reference model in ``model/`` computes the same mesh, beat stream and counters in Python and writes test vectors into ``tests/cases/``.
