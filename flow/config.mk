@@ -82,6 +82,11 @@ export POST_RESIZE_TCL        = $(CSU_FLOW)/supply_connect.tcl
 # before the pins are placed.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CSU_FLOW)/scan_stitch.tcl
 
+# location: strips of equal count, each a snake. clock: each clock net's
+# flops together, which left 4,372 hold buffers after the tree where
+# location left 13,635 (run record R4).
+export CSU_SCAN_ORDER        ?= location
+
 # Stage reports are written by the project's own scripts.
 export SKIP_REPORT_METRICS    = 1
 

@@ -6,11 +6,12 @@
 # so that the pin placer and the placement with pins see the chains.
 #
 # Chains 0 to 14 hold the flops of clk and chain 15 those of clk_reg, so
-# that no chain crosses clocks. The flops of clk are cut into fifteen strips
-# of equal count from west to east; each strip runs north along its west
-# half and back south along its east half, so that both ends of a chain lie
-# near the south edge, where the scan pins are. SDFH has only QN, so every
-# link inverts. No chain ends on the first stage of a reset synchronizer.
+# that no chain crosses clocks. With CSU_SCAN_ORDER = location the flops of
+# clk are cut into fifteen strips of equal count from west to east, and each
+# strip runs north along its west half and back south along its east half,
+# so that both ends of a chain lie near the south edge, where the scan pins
+# are. SDFH has only QN, so every link inverts. No chain ends on the first
+# stage of a reset synchronizer.
 
 set block [ord::get_db_block]
 set csu_chain_count 15
@@ -88,23 +89,49 @@ if { [llength $reg_flops] == 0 || [llength $core_flops] == 0 } {
 # Chains
 #--------------------------------------------------------------------------
 
-set placed {}
-foreach inst $core_flops {
-  lassign [csu_centre $inst] x y
-  lappend placed [list $inst $x]
-}
-set placed [lsort -integer -index 1 $placed]
-
 set chains {}
-set total [llength $placed]
-for { set i 0 } { $i < $csu_chain_count } { incr i } {
-  set first [expr { ($i * $total) / $csu_chain_count }]
-  set last  [expr { (($i + 1) * $total) / $csu_chain_count - 1 }]
-  set strip {}
-  foreach item [lrange $placed $first $last] {
-    lappend strip [lindex $item 0]
+set total [llength $core_flops]
+if { $::env(CSU_SCAN_ORDER) eq "clock" } {
+  # Flops of one clock net, from west to east by their mean place, each
+  # net's flops in one snake, cut into chains of equal length. A chain then
+  # changes clock branch only where a gate's flops end.
+  set groups {}
+  foreach inst $core_flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  lappend chains [csu_snake $strip]
+  set keyed {}
+  dict for {name members} $groups {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [csu_centre $inst] 0]
+    }
+    lappend keyed [list $name [expr { $sum / [llength $members] }]]
+  }
+  set sequence {}
+  foreach item [lsort -integer -index 1 $keyed] {
+    lappend sequence {*}[csu_snake [dict get $groups [lindex $item 0]]]
+  }
+  for { set i 0 } { $i < $csu_chain_count } { incr i } {
+    set first [expr { ($i * $total) / $csu_chain_count }]
+    set last  [expr { (($i + 1) * $total) / $csu_chain_count - 1 }]
+    lappend chains [lrange $sequence $first $last]
+  }
+} else {
+  set placed {}
+  foreach inst $core_flops {
+    lassign [csu_centre $inst] x y
+    lappend placed [list $inst $x]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  for { set i 0 } { $i < $csu_chain_count } { incr i } {
+    set first [expr { ($i * $total) / $csu_chain_count }]
+    set last  [expr { (($i + 1) * $total) / $csu_chain_count - 1 }]
+    set strip {}
+    foreach item [lrange $placed $first $last] {
+      lappend strip [lindex $item 0]
+    }
+    lappend chains [csu_snake $strip]
+  }
 }
 lappend chains [csu_snake $reg_flops]
 

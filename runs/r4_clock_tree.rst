@@ -89,9 +89,39 @@ Tree Stage
 
 Setup repair mended 68 endpoints with 29 buffers. Hold repair found 6,492 endpoints under the margin, nearly all scan inputs (SI), with a worst of -103 ps, and inserted 13,635 hold buffers. The chains were stitched by location only, so neighbouring flops of a chain often sit on different gated branches, whose insertion differs by up to 128 ps. The worst slack after repair was +10.1 ps for setup and +13.4 ps for hold (flow's mode, both corners, placement parasitics).
 
+Scan Order
+==========
+
+A second run took the same floorplan through placement and the tree stage with ``CSU_SCAN_ORDER = clock``, which strings the flops of each clock net together before cutting the chains, so that a link changes branch only where one gate's flops end. The following table compares it with the stitching by location (SS, placement parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - location
+     - clock
+   * - hold endpoints under the margin after the tree
+     - 6,492
+     - 3,677
+   * - hold buffers inserted
+     - 13,635
+     - 4,372
+   * - standard cells after the tree stage
+     - 109,138
+     - 101,250
+   * - ``clk`` mean insertion and skew (ps)
+     - 466.6 and 127.9
+     - 441.8 and 129.7
+   * - worst setup and hold slack after repair (ps)
+     - +10.1 and +13.4
+     - +10.5 and +12.7
+
+The routed run R5 used the order by location, because it was already in detailed routing when this result came. The order by clock is the option for the next run.
+
 Open Items
 ==========
 
 * Clock skew of ``clk`` is 128 ps at SS. The gated branches of the front end, the readout (two levels of gates) and the slices are balanced against the free branches with delay buffers only.
-* 190 of the readout's ``mesh_data`` output registers arrive 30 to 68 ps ahead of the mean insertion of ``clk`` at SS (measured with placement parasitics), which is outside sign-off's port-register window.
-* 13,635 hold buffers for the scan links. Chains that follow the clock branches, so that a link changes branch only where one gate's flops end, should remove most of them.
+* The readout's ``mesh_data`` output registers are clocked early, and 32 of them lie outside sign-off's port-register window after routing (run R5).
+* 13,635 hold buffers for the scan links, where the order by clock needs 4,372.

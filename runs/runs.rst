@@ -7,7 +7,7 @@ Charge Spreader Runs
 Table of Runs
 =============
 
-Every flow run that decided something is listed below, with the stage it reached. Timing is at the SS corner with 5% derates and 27 ps of setup uncertainty, on ideal clocks and placement parasitics. Mode ``flow`` leaves ``scan_en`` free, so it also times the shift paths at 889 ps. No run has reached global routing yet, so overflow and DRC counts are not available.
+Every flow run that decided something is listed below, with the stage it reached. Timing is at the SS corner with 5% derates and 27 ps of setup uncertainty, on ideal clocks and placement parasitics up to detailed placement, and on the built trees from the clock tree stage on (hold at FF). R5 gives sign-off's figures on extracted parasitics, with hold at its worst corner (FF). Mode ``flow`` leaves ``scan_en`` free, so it also times the shift paths at 889 ps.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,26 @@ Every flow run that decided something is listed below, with the stage it reached
      - 92,999
      - 11,829
 
-Cells are synthesized cells at global placement and placed cells (taps excluded) after detailed placement. R2 was an intermediate netlist whose counts were not kept.
+   * - R4
+     - a5cccc7
+     - clock tree
+     - flow
+     - +10.1
+     - 0
+     - +13.4
+     - 109,138
+     - 13,263
+   * - R5
+     - a5cccc7
+     - routed, sign-off
+     - func
+     - +38.4
+     - 0
+     - +2.2
+     - 109,545
+     - 13,294
+
+Cells are synthesized cells at global placement and placed cells (taps excluded) after detailed placement and later stages. R2 was an intermediate netlist whose counts were not kept.
 
 Records
 =======
@@ -77,3 +96,5 @@ The records of the runs are:
 
 * ``r1_first_synthesis.rst``: the first synthesis and placement at LANES = 8, and the choice of LANES.
 * ``r3_placed_timing.rst``: the pipelined front end and the delay-mapped netlist at 889 ps, with the density map and the layout picture.
+* ``r4_clock_tree.rst``: the clock tree's buffers, the banks' clocks, the balance of ``clk_reg`` and the hold repair of the scan links.
+* ``r5_first_signoff.rst``: routing and the first full sign-off run, with the layout picture and its misses. Its figures are in ``signoff.csv``.
