@@ -44,12 +44,12 @@ The following table lists every finding.
      - Synthesis clock gates with their test enable tied low stop the gated flops during shift, so the chain slips.
      - serious
      - Every ICG has its test enable on ``scan_en``.
-     - floorplan and scan check in CI; scan shift simulation on the final netlist
+     - floorplan and scan check in CI; scan shift simulation on the final netlist (``make scan-shift``, passed on all 16 chains in run R5)
    * - DR-6
      - With ``scan_en`` held at 0 in the flow, shift paths get no hold repair and fail hold at FF.
      - serious
      - The flow leaves ``scan_en`` free; only the sign-off modes hold it.
-     - hold slack of mode ``shift`` at FF in the full sign-off run
+     - hold slack of mode ``shift`` at FF in the full sign-off run (+2.2 ps in run R5)
    * - DR-7
      - A registered ``atom_ready`` takes an atom on the edge at which the core enters reset, and the atom is lost; BVALID and RVALID behave alike.
      - serious
@@ -64,7 +64,7 @@ The following table lists every finding.
      - The kit's SRAM view counts 1.345 pJ per clock edge, about 6 mW per bank, on top of the 1.5 mW that the requirements count.
      - serious
      - Power and IR use a copy of the view without its power tables, plus 1.5 mW per bank.
-     - ``ir`` check of the full sign-off run
+     - ``ir`` check of the full sign-off run (1.67% in run R5)
    * - DR-10
      - At w = 0 the rounded weights 10923, 43691 and 10923 sum to 65537, so a fourth weight derived from them would be -1.
      - minor
@@ -99,7 +99,7 @@ The following table lists every finding.
      - The two clock pins are fed by separate chip-level paths. A path from a core flop to the register file with zero hold slack fails when ``clk_reg`` arrives 25 ps after ``clk`` at FF.
      - serious
      - The integration notes allow 20 ps between the pins, and the constraints add 20 ps to the setup and hold uncertainty between the clocks in both directions.
-     - ``sdc`` and ``slack`` checks of the full sign-off run
+     - ``sdc`` and ``slack`` checks of the full sign-off run (both passed in run R5)
    * - SR-5
      - With only the core in reset the AXI port accepts APPLY and answers OKAY, but the core misses the command, then waits for APPLY forever.
      - serious
