@@ -93,6 +93,31 @@ The idle figure comes from ``make power-idle``, which runs the same power analys
 
 ``make clock-report`` on the final database gives the banks 21.6 to 29.9 ps ahead of their slice's flops at SS (17.9 to 25.3 ps at FF), ``clk_reg`` 13.0 ps after the mean of ``clk`` at SS, and an SLVT share of 0.59%. ``make scan-shift`` passed all 16 chains of the final netlist.
 
+Worst Paths
+===========
+
+The worst setup path at SS in mode ``func`` runs from the index unit's charge weight through the charge lane's first product stage. Its launch clock passes two levels of clock gates (the front end's and a synthesized register gate) and the tree builder's delay buffers, 456 ps in all. The following lines are from the sign-off's ``timing/func/SS/setup.rpt``.
+
+::
+
+  Startpoint: u_front/u_index/charge_weight[2]$_DFF_P_
+  Endpoint: u_front/u_index/u_charge_lane/piece[68]$_DFF_P_
+                                          1.1951   data arrival time
+                               -0.0270    1.2200   clock uncertainty
+                                0.0377    1.2577   clock reconvergence pessimism
+                                          1.2335   data required time
+                                          0.0384   slack (MET)
+
+The worst hold path at FF is a scan link from a slice register to the control unit's timestep counter, which stitching by location placed next to each other in one chain. The following lines are from ``timing/func/FF/hold.rpt``.
+
+::
+
+  Startpoint: u_slice[4].u_acc_slice/a2_value[10]$_DFF_P_
+  Endpoint: u_ctrl/timestep_count[5]$_SDFFE_PP0P_
+                                          0.3094   data arrival time
+                                          0.3073   data required time
+                                          0.0021   slack (MET)
+
 Misses
 ======
 
