@@ -67,3 +67,14 @@ max    = 8
 figure = "update_slots_per_atom"
 value  = "bench_cycles_per_atom * bench_updates_per_cycle"
 max    = 64.0
+
+# readout: one 256-bit beat per cycle while the FFT block is ready
+[[goal]]
+figure = "bench_readout_cycles_per_beat"
+max    = 1.0
+
+# outline fixed at RTL freeze: 200.016 x 155.52 um, 1.3:1 at 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 31106.0
+max    = 31107.0
