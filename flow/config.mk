@@ -85,7 +85,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CSU_FLOW)/scan_stitch.tcl
 # location: strips of equal count, each a snake. clock: each clock net's
 # flops together, which left 4,372 hold buffers after the tree where
 # location left 13,635 (run record R4).
-export CSU_SCAN_ORDER        ?= location
+export CSU_SCAN_ORDER        ?= clock
+
+# scan_en gets a planned tree before placement repair.
+export PRE_RESIZE_TCL        = $(CSU_FLOW)/scan_enable_tree.tcl
+
+# Slew and capacitance are repaired to 80% of their limits, so that detailed
+# routing cannot use up the rest (run record R5).
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 
 # Stage reports are written by the project's own scripts.
 export SKIP_REPORT_METRICS    = 1

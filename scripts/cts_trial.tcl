@@ -28,14 +28,8 @@ read_sdc $::env(TRIAL_SDC)
 source [file dirname [info script]]/../flow/rc.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    foreach pin {wclk rclk} {
-      [$inst findITerm $pin] disconnect
-    }
-  }
-}
+# Bank pins off, gates to their centroids, as in the flow
+source [file dirname [info script]]/../flow/cts_pre.tcl
 
 set args {-sink_clustering_enable -repair_clock_nets}
 if { [info exists ::env(TRIAL_BUFS)] && $::env(TRIAL_BUFS) ne "" } {
