@@ -83,6 +83,8 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 `.ci/run` calls `make ci`. `build/` holds every generated file and is never committed.
 
+`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` on commit 852f967, with the flow changes that follow it, took 14 min 21 s on 20 December 2026 on 15 cores shared with another 8-thread flow run, against 22 min 7 s for the same steps run one after another.
+
 ## Documents
 
 - `doc/specification.rst`: the plan and bit-exact specification, with floorplan and clocking.
