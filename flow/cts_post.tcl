@@ -12,7 +12,8 @@
 #      clk;
 #   3. the constraints are sourced again with clock_tree_built set, so that
 #      the port budgets count from the mean arrival of the built trees;
-#   4. setup and hold are repaired at both corners, and the cells are
+#   4. each scan chain is put in order of falling clock arrival;
+#   5. setup and hold are repaired at both corners, and the cells are
 #      legalized.
 
 global csu_bank_clocks
@@ -250,7 +251,13 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 
 #--------------------------------------------------------------------------
-# 4. Repair and legalization
+# 4. Scan chains in order of clock arrival
+#--------------------------------------------------------------------------
+
+source $::env(CSU_FLOW)/scan_reorder.tcl
+
+#--------------------------------------------------------------------------
+# 5. Repair and legalization
 #--------------------------------------------------------------------------
 
 repair_timing_helper

@@ -31,8 +31,8 @@ set corner     [setting REPORT_CORNER SS]
 if { $database eq "" } {
   fail "REPORT_ODB is not set"
 }
-if { $corner ni {SS FF} } {
-  fail "REPORT_CORNER must be SS or FF, not $corner"
+if { $corner ni {SS TT FF} } {
+  fail "REPORT_CORNER must be SS, TT or FF, not $corner"
 }
 foreach file [list $database $sdc {*}$parasitics] {
   if { ![file readable $file] } {
@@ -176,6 +176,7 @@ proc mean { values } {
 }
 
 set arrival {}
+set arrival_clock {}
 set rows {}
 foreach clock $clocks {
   lassign [::clock_arrival::measure $clock] name pins means
@@ -189,6 +190,7 @@ foreach clock $clocks {
       fail "no rising arrival of $clock at [sta::get_full_name $pin]"
     }
     dict set arrival [[sta::sta_to_db_pin $pin] getName] [lindex $found 1]
+    dict set arrival_clock [[sta::sta_to_db_pin $pin] getName] $clock
     lappend times [lindex $found 1]
   }
   set times [lsort -real $times]
@@ -204,6 +206,150 @@ puts [join $rows \n]
 puts ""
 puts [format "clk_reg mean insertion minus clk mean insertion: %.1f ps" \
   [expr { $insertion(clk_reg) - $insertion(clk) }]]
+puts ""
+
+#--------------------------------------------------------------------------
+# Clock pin slew
+#--------------------------------------------------------------------------
+
+# Sign-off holds every clock pin to 60 ps of slew at TT.
+set slew_limit 60.0
+set slews {}
+foreach clock $clocks {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {pin corners} $pins {
+    lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+  }
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over {}
+foreach item $slews {
+  if { [lindex $item 0] > $slew_limit } {
+    lappend over $item
+  }
+}
+puts [format "clock pin slew: worst %.1f ps at %s, %d pins over %.0f ps" \
+  [lindex $slews 0 0] [lindex $slews 0 1] [llength $over] $slew_limit]
+puts ""
+
+#--------------------------------------------------------------------------
+# Gated branches
+#--------------------------------------------------------------------------
+
+# A register belongs to the clock gate above it, through buffers and
+# inverters, or to its clock's free branch.
+proc gate_of { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver $other
+      }
+    }
+    if { $driver eq "" } {
+      return free
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    if { [cell_kind [$inst getMaster]] ne "repeater" } {
+      return free
+    }
+    set next "NULL"
+    foreach input [$inst getITerms] {
+      if { [$input isInputSignal] } {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return free
+}
+
+set branches {}
+dict for {name time} $arrival {
+  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  dict lappend branches [gate_of $iterm] $time
+}
+set branch_rows {}
+dict for {gate times} $branches {
+  set times [lsort -real $times]
+  lappend branch_rows [list $gate [llength $times] [lindex $times 0] [mean $times] [lindex $times end]]
+}
+puts "Registers by gated branch, by mean insertion:"
+puts [format "  %-52s %6s %9s %9s %9s %9s" gate registers "min ps" "mean ps" "max ps" "skew ps"]
+foreach row [lsort -real -index 3 $branch_rows] {
+  lassign $row gate count low average high
+  puts [format "  %-52s %6d %9.1f %9.1f %9.1f %9.1f" $gate $count $low $average $high [expr { $high - $low }]]
+}
+set branch_means [lsort -real [lmap row $branch_rows { lindex $row 3 }]]
+puts [format "%d branches, branch means from %.1f ps to %.1f ps" [llength $branch_rows] \
+  [lindex $branch_means 0] [lindex $branch_means end]]
+puts ""
+
+#--------------------------------------------------------------------------
+# Port registers
+#--------------------------------------------------------------------------
+
+# Registers that a port's path starts or ends at must lie within 5% of the
+# period of their clock's mean insertion. The report asks for 10 ps more,
+# which extraction after an estimate must not use up. The resets enter
+# synchronizers under a maximum delay, and scan_en is held by case
+# analysis, so neither counts.
+set port_margin 10.0
+set window [expr { 0.05 * [get_property [get_clocks clk] period] }]
+set port_insts {}
+set inputs {}
+foreach port [all_inputs] {
+  if { [get_name $port] ni [concat $clocks {scan_en rst_n rst_reg_n}] } {
+    lappend inputs $port
+  }
+}
+set ends {}
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 1e30] {
+  lappend ends [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 1e30] {
+  lappend ends [get_property $path startpoint]
+}
+foreach pin $ends {
+  if { [catch { get_cells -of_objects $pin } cell] || [llength $cell] == 0 } {
+    continue
+  }
+  lappend port_insts $cell
+}
+set port_offsets {}
+set outside {}
+foreach cell [lsort -unique $port_insts] {
+  set inst [sta::sta_to_db_inst $cell]
+  set iterm [$inst findITerm CLK]
+  if { $iterm eq "NULL" || [string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set key [$iterm getName]
+  if { ![dict exists $arrival $key] } {
+    fail "no clock arrival at $key"
+  }
+  set offset [expr { [dict get $arrival $key] - $insertion([dict get $arrival_clock $key]) }]
+  lappend port_offsets $offset
+  if { abs($offset) > $window - $port_margin } {
+    lappend outside [format "%s %+.1f ps" [get_full_name $cell] $offset]
+  }
+}
+if { [llength $port_offsets] == 0 } {
+  fail "no register found on a port path"
+}
+set port_offsets [lsort -real $port_offsets]
+puts [format "port registers: %d, offset from their clock's mean from %+.1f ps to %+.1f ps (window %.2f ps, %.0f ps kept free)" \
+  [llength $port_offsets] [lindex $port_offsets 0] [lindex $port_offsets end] $window $port_margin]
+foreach line [lrange $outside 0 19] {
+  puts "  outside: $line"
+}
 puts ""
 
 #--------------------------------------------------------------------------
@@ -378,6 +524,13 @@ set share [expr { 100.0 * $slvt / $total }]
 puts [format "%-12s %8d" total $total]
 puts ""
 
+if { $corner eq "TT" && [llength $over] > 0 } {
+  fail [format "%d clock pins over %.0f ps of slew at TT" [llength $over] $slew_limit]
+}
+if { [llength $outside] > 0 } {
+  fail [format "%d port registers lie more than %.2f ps from their clock's mean" \
+    [llength $outside] [expr { $window - $port_margin }]]
+}
 if { $share > $slvt_limit } {
   fail [format "SLVT share %.2f%% (%d of %d cells) is over %.0f%%" $share $slvt $total $slvt_limit]
 }
