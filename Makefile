@@ -12,6 +12,7 @@ RESULTS    := $(FLOW_BUILD)/results/asap7/csu/$(VARIANT)
 LOGS       := $(FLOW_BUILD)/logs/asap7/csu/$(VARIANT)
 REPORTS    := $(FLOW_BUILD)/reports/asap7/csu/$(VARIANT)
 STAMPS     := $(FLOW_BUILD)/stamps/$(VARIANT)
+FINAL_STAGE := 7_eco
 
 # DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
 # list goes on the command line.
@@ -34,10 +35,10 @@ TWO_CORNERS = CORNERS="slow fast" \
 
 OPENROAD   := openroad -no_splash -exit -threads 8
 
-.PHONY: all synth floorplan place-gp place cts grt route final \
+.PHONY: all synth floorplan place-gp place cts grt route finish final eco signoff \
         ci-place check-placed check-floorplan check-floorplan-fault place-report \
         handoff macro-power-lib clean-flow FORCE final-images utilization-floorplan utilization-final \
-        clock-report power-idle power-ratio power-ratio-test scan-shift scan-shift-fault scan-shift-placed signoff-full \
+        clock-report hold-buffers power-idle power-ratio power-ratio-test scan-shift scan-shift-fault scan-shift-placed signoff-full \
         ci model model-test four-state signoff-function
 
 all: final
@@ -50,11 +51,12 @@ all: final
 # used, because the checkout is laid anew while build/ may be kept.
 RTL_FILES       := $(if $(VERILOG_FILES),$(VERILOG_FILES),$(sort $(wildcard rtl/*.sv rtl/*.svh)))
 SYNTH_INPUTS    := $(RTL_FILES) flow/synth.tcl
-FLOORPLAN_INPUTS := flow/config.mk constraints/csu.sdc flow/floorplan.tcl flow/scan_replace.tcl \
+FLOORPLAN_INPUTS := flow/config.mk constraints/csu.sdc flow/floorplan.tcl flow/scan_replace.tcl flow/gate_flatten.tcl \
                     flow/macros.tcl flow/pdn.tcl flow/rc.tcl
 PLACE_GP_INPUTS := flow/config.mk flow/pins.tcl flow/supply_connect.tcl flow/scan_stitch.tcl
-PLACE_INPUTS    := flow/config.mk
-CTS_INPUTS      := flow/clock_route.mk flow/cts_pre.tcl flow/cts_post.tcl constraints/csu.sdc
+PLACE_INPUTS    := flow/config.mk flow/scan_enable_tree.tcl
+CTS_INPUTS      := flow/clock_route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl \
+                   constraints/csu.sdc
 ROUTE_INPUTS    := flow/clock_route.mk
 FINAL_INPUTS    := flow/clock_route.mk
 
@@ -66,8 +68,8 @@ define stage_hash
 $(STAMPS)/$(1).hash: FORCE $(if $(3),$(STAMPS)/$(3).hash)
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(2) ; echo "VARIANT=$(VARIANT)" ; $(if $(3),cat $(STAMPS)/$(3).hash ;) $(if $(4),$(4) ;) } \
-	  | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	  | sha256sum > $$@.$$$$$$$$.new && \
+	  if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; fi
 endef
 
 $(eval $(call stage_hash,synth,$(SYNTH_INPUTS),,$(SYNTH_SETTINGS)))
@@ -90,7 +92,11 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
-final:     $(STAMPS)/final.done
+finish:    $(STAMPS)/final.done
+
+# The ECO stage (mk/eco.mk) is the last stage of every full build, so that
+# make rebuilds exactly what is signed off.
+final:     eco
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	$(ORFS) do-yosys-canonicalize do-yosys
@@ -166,7 +172,7 @@ place-report: place-gp
 # Pictures of the routed design
 final-images: final
 	mkdir -p $(FLOW_BUILD)/images/$(VARIANT)_final
-	IMAGE_ODB=$(RESULTS)/6_final.odb IMAGE_DIR=$(FLOW_BUILD)/images/$(VARIANT)_final QT_QPA_PLATFORM=offscreen \
+	IMAGE_ODB=$(RESULTS)/$(FINAL_STAGE).odb IMAGE_DIR=$(FLOW_BUILD)/images/$(VARIANT)_final QT_QPA_PLATFORM=offscreen \
 	  timeout 900 openroad -no_splash -gui flow/images.tcl
 
 ci-place: check-placed check-floorplan macro-power-lib
@@ -183,14 +189,21 @@ utilization-floorplan: floorplan
 	  $(MEASURE) scripts/utilization.tcl | tee $(REPORTS)/utilization_floorplan.txt
 
 utilization-final: final
-	REPORT_ODB=$(RESULTS)/6_final.odb $(MEASURE) scripts/utilization.tcl | tee $(REPORTS)/utilization_final.txt
+	REPORT_ODB=$(RESULTS)/$(FINAL_STAGE).odb $(MEASURE) scripts/utilization.tcl | tee $(REPORTS)/utilization_final.txt
 
-# Skew, insertion and SLVT share, one session per corner
+# Skew, insertion, port registers and SLVT share, one session per corner,
+# on the parasitics that the full sign-off run extracted
+CLOCK_SPEF ?= build/signoff/full/parasitics
+
 clock-report: final
 	@for corner in SS FF; do \
-	  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef REPORT_CORNER=$$corner \
+	  REPORT_ODB=$(RESULTS)/$(FINAL_STAGE).odb REPORT_SPEF=$(CLOCK_SPEF)/$$corner.spef REPORT_CORNER=$$corner \
 	    $(MEASURE) scripts/clock_report.tcl | tee $(REPORTS)/clock_report_$$corner.txt || exit 1; \
 	done
+
+# Hold and repair buffers by class: scan link, bank input, functional
+hold-buffers: final
+	REPORT_ODB=$(RESULTS)/$(FINAL_STAGE).odb $(MEASURE) scripts/hold_buffers.tcl | tee $(REPORTS)/hold_buffers.txt
 
 # The idle run's power, from the same analysis as the sign-off's own
 power-idle: final
@@ -212,7 +225,7 @@ power-ratio-test:
 # Scan shift
 #--------------------------------------------------------------------------
 
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(RESULTS)/$(FINAL_STAGE).v
 SCAN_SHIFT   := build/scan_shift
 
 # Every chain on the final netlist, or on the netlist or database that
@@ -246,28 +259,33 @@ scan-shift-placed: place-gp
 signoff-full: final
 	signoff run signoff/csu.toml --record --out build/signoff/full
 
+# From the sources to GDS, then every check of the sign-off and every
+# script of the project's own. Each step runs, and the summary counts them.
+SIGNOFF_STEPS := signoff-full power-idle power-ratio clock-report utilization-floorplan \
+                 utilization-final scan-shift four-state hold-buffers
+
+signoff: final
+	@mkdir -p build/signoff
+	@passed=0; failed=0; summary=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step 2>&1 | tee build/signoff/step_$$step.log; then \
+	    passed=$$((passed + 1)); summary="$$summary\n  $$step: passed"; \
+	  else \
+	    failed=$$((failed + 1)); summary="$$summary\n  $$step: FAILED"; \
+	  fi; \
+	done; \
+	echo; echo "make signoff on $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' (with uncommitted changes)'):"; \
+	echo -e "$$summary"; \
+	grep -h "^SIGNOFF " build/signoff/step_signoff-full.log | tail -n 1 | sed 's/^/  verdict: /'; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 #--------------------------------------------------------------------------
-# Hand-off views
+# Hand-off views and ECO stage
 #--------------------------------------------------------------------------
 
-HANDOFF    := build/handoff
-
-# Each Liberty view is written in a session with its own corner alone,
-# because with both loaded the fast view takes the slow clock-to-output.
-# The SDC is the flow's written copy, which needs no sign-off helpers.
-handoff: final
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds  $(HANDOFF)/csu.gds
-	cp $(RESULTS)/6_final.v    $(HANDOFF)/csu.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/csu.spef
-	cp $(RESULTS)/6_final.sdc  $(HANDOFF)/csu.sdc
-	$(ORFS) do-generate_abstract CORNERS=slow \
-	  'SLOW_LIB_FILES=$$(WC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-	$(ORFS) do-generate_abstract CORNERS=fast \
-	  'FAST_LIB_FILES=$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
-	cp $(RESULTS)/csu_slow.lib $(HANDOFF)/csu_slow.lib
-	cp $(RESULTS)/csu_fast.lib $(HANDOFF)/csu_fast.lib
-	cp $(RESULTS)/csu.lef      $(HANDOFF)/csu.lef
+include mk/eco.mk
+include mk/handoff.mk
 
 #--------------------------------------------------------------------------
 # Bank Liberty for power
@@ -300,21 +318,7 @@ four-state:
 signoff-function:
 	signoff run signoff/csu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# Every step runs, and the last line counts them.
-CI_STEPS := model-test power-ratio-test four-state signoff-function ci-place check-floorplan-fault \
-            utilization-floorplan scan-shift-placed
-
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci step $$step: passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "ci step $$step: FAILED"; \
-	  fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+include mk/ci.mk
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results/asap7/csu/$(VARIANT) $(LOGS) $(REPORTS) $(STAMPS) \

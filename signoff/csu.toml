@@ -11,7 +11,7 @@ patience = 3
 #     -D from=idle_start_ns -D to=idle_end_ns --out build/signoff/idle
 [vars]
 variant  = "main"
-stage    = "6_final"
+stage    = "7_eco"
 workload = "test=workload"
 from     = "workload_start_ns"
 to       = "workload_end_ns"
@@ -19,7 +19,7 @@ to       = "workload_end_ns"
 [files]
 synth = "build/flow/results/asap7/csu/$variant/1_2_yosys.v"
 odb   = "build/flow/results/asap7/csu/$variant/$stage.odb"
-gds   = "build/flow/results/asap7/csu/$variant/6_final.gds"
+gds   = "build/flow/results/asap7/csu/$variant/$stage.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
