@@ -125,8 +125,10 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
 	$(ORFS) $(TWO_CORNERS) do-5_1_grt
 	cp $< $@
 
+# Detailed routing is most of a run and alone on the machine, so it takes
+# twelve threads.
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
-	$(ORFS) $(TWO_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) $(TWO_CORNERS) NUM_CORES=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done

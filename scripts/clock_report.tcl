@@ -324,6 +324,7 @@ foreach pin $ends {
   lappend port_insts $cell
 }
 set port_offsets {}
+set port_rows {}
 set outside {}
 foreach cell [lsort -unique $port_insts] {
   set inst [sta::sta_to_db_inst $cell]
@@ -337,6 +338,7 @@ foreach cell [lsort -unique $port_insts] {
   }
   set offset [expr { [dict get $arrival $key] - $insertion([dict get $arrival_clock $key]) }]
   lappend port_offsets $offset
+  lappend port_rows [list [get_full_name $cell] $offset]
   if { abs($offset) > $window - $port_margin } {
     lappend outside [format "%s %+.1f ps" [get_full_name $cell] $offset]
   }
@@ -347,6 +349,10 @@ if { [llength $port_offsets] == 0 } {
 set port_offsets [lsort -real $port_offsets]
 puts [format "port registers: %d, offset from their clock's mean from %+.1f ps to %+.1f ps (window %.2f ps, %.0f ps kept free)" \
   [llength $port_offsets] [lindex $port_offsets 0] [lindex $port_offsets end] $window $port_margin]
+set port_rows [lsort -real -index 1 $port_rows]
+foreach row [concat [lrange $port_rows 0 2] [lrange $port_rows end-2 end]] {
+  puts [format "  %-60s %+7.1f ps" {*}$row]
+}
 foreach line [lrange $outside 0 19] {
   puts "  outside: $line"
 }
