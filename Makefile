@@ -208,7 +208,7 @@ hold-buffers: final
 	REPORT_ODB=$(RESULTS)/$(FINAL_STAGE).odb $(MEASURE) scripts/hold_buffers.tcl | tee $(REPORTS)/hold_buffers.txt
 
 # The idle run's power, from the same analysis as the sign-off's own
-power-idle: final
+power-idle: final macro-power-lib
 	signoff run signoff/csu.toml --only power -D workload=test=idle \
 	  -D from=idle_start_ns -D to=idle_end_ns --out build/signoff/idle
 
@@ -258,27 +258,42 @@ scan-shift-placed: place-gp
 
 # Every check on the final layout, with the run's figures recorded in
 # runs/signoff.csv
-signoff-full: final
+signoff-full: final macro-power-lib
 	signoff run signoff/csu.toml --record --out build/signoff/full
 
 # From the sources to GDS, then every check of the sign-off and every
-# script of the project's own. Each step runs, and the summary counts them.
-SIGNOFF_STEPS := signoff-full power-idle power-ratio clock-report utilization-floorplan \
-                 utilization-final scan-shift four-state hold-buffers
+# script of the project's own. The steps of the first group run side by
+# side; the clock report and the power ratio read the full run's
+# parasitics and reports, so they follow it. Each step runs, and the
+# summary counts them.
+SIGNOFF_FIRST := signoff-full power-idle utilization-floorplan utilization-final \
+                 scan-shift four-state hold-buffers
+SIGNOFF_THEN  := clock-report power-ratio
+SIGNOFF_LOGS  := build/signoff/steps
 
-signoff: final
-	@mkdir -p build/signoff
-	@passed=0; failed=0; summary=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step 2>&1 | tee build/signoff/step_$$step.log; then \
-	    passed=$$((passed + 1)); summary="$$summary\n  $$step: passed"; \
+signoff: final macro-power-lib
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@for step in $(SIGNOFF_FIRST); do \
+	  { $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$step.status; } & \
+	done; wait
+	@for step in $(SIGNOFF_THEN); do \
+	  $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/$$step.status; \
+	done
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_FIRST) $(SIGNOFF_THEN); do \
+	  echo "==== $$step ===="; tail -n 25 $(SIGNOFF_LOGS)/$$step.log; \
+	done; \
+	echo; echo "make signoff on $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with uncommitted changes'):"; \
+	for step in $(SIGNOFF_FIRST) $(SIGNOFF_THEN); do \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then \
+	    passed=$$((passed + 1)); echo "  $$step: passed"; \
 	  else \
-	    failed=$$((failed + 1)); summary="$$summary\n  $$step: FAILED"; \
+	    failed=$$((failed + 1)); echo "  $$step: FAILED"; \
 	  fi; \
 	done; \
-	echo; echo "make signoff on $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' (with uncommitted changes)'):"; \
-	echo -e "$$summary"; \
-	grep -h "^SIGNOFF " build/signoff/step_signoff-full.log | tail -n 1 | sed 's/^/  verdict: /'; \
+	grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/signoff-full.log | tail -n 1 | sed 's/^/  verdict: /'; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -128,7 +128,36 @@ proc csu_scan_trace { block index } {
   if { [llength $flops] == 0 } {
     utl::error FLW 950 "scan chain $index holds no flop"
   }
-  return [dict create head $head flops $flops tail $entry repeaters $repeaters]
+  return [dict create head $head flops $flops tail [csu_port_entry $target] repeaters $repeaters]
+}
+
+# The pin or port to move when a chain gets another last flop. It is the
+# input of the repeaters that serve scan_out alone, or the port itself. A
+# repeater on the way that also drives functional loads stays where it is,
+# because moving it would hand those loads another flop's output.
+proc csu_port_entry { port } {
+  set entry $port
+  set net [$port getNet]
+  while { 1 } {
+    set loads [llength [$net getBTerms]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      } elseif { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $loads != 1 || $driver eq "" } {
+      return $entry
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      return $entry
+    }
+    set entry [$inst findITerm A]
+    set net [$entry getNet]
+  }
 }
 
 # Links whose capture leaf net arrives later than the launch leaf net,
@@ -364,6 +393,46 @@ if { [info exists ::env(CSU_SCAN_REORDER_FAULT)] && $::env(CSU_SCAN_REORDER_FAUL
 # Restitching
 #--------------------------------------------------------------------------
 
+# Driver of every input pin but the scan inputs, to show afterwards that no
+# functional load changed its source. A repeater counts by the source of
+# its own input.
+proc csu_source { net } {
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc csu_functional_sources { block } {
+  set sources {}
+  foreach inst [$block getInsts] {
+    if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "SI" } {
+        dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" [csu_source [$iterm getNet]]
+      }
+    }
+  }
+  return $sources
+}
+
+set sources_before [csu_functional_sources $block]
+
 set removed 0
 foreach chain $chains order $orders {
   set previous [dict get $chain head]
@@ -459,6 +528,25 @@ foreach chain $chains order $orders leaves $leaf_counts old $before {
 }
 if { [csu_scan_trace $block $chain_count] ne "" } {
   utl::error FLW 954 "scan reorder: more chains after than before"
+}
+
+# CSU_SCAN_REORDER_FAULT = load hands the first flop's D input of chain 0
+# to the chain's last flop, so that the check below must stop the run.
+if { [info exists ::env(CSU_SCAN_REORDER_FAULT)] && $::env(CSU_SCAN_REORDER_FAULT) eq "load" } {
+  set data [[lindex $orders 0 0] findITerm D]
+  $data disconnect
+  $data connect [[[lindex $orders 0 end] findITerm QN] getNet]
+  puts "Scan reorder: fault load, D of [[lindex $orders 0 0] getName] moved"
+}
+
+set changed {}
+dict for {pin source} [csu_functional_sources $block] {
+  if { ![dict exists $sources_before $pin] || [dict get $sources_before $pin] ne $source } {
+    lappend changed $pin
+  }
+}
+if { [llength $changed] > 0 } {
+  utl::error FLW 955 "scan reorder: [llength $changed] functional pins changed their source, first [lrange $changed 0 4]"
 }
 
 lassign $totals late_before late_after wire_before wire_after
