@@ -106,191 +106,217 @@ read_parasitics $input_spef
 violations ${report}_before.rpt
 set before [figures]
 
-#--------------------------------------------------------------------------
-# Repair
-#--------------------------------------------------------------------------
-
-# Pins and guides of each signal net, with each cell's master and place, so
-# that a net whose pins or global route changed can be found.
-proc net_state { } {
-  set result {}
-  foreach net [[ord::get_db_block] getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set items {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                          [$inst getLocation] [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend items [$bterm getName]
-    }
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend items [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    dict set result [$net getName] [lsort $items]
-  }
-  return $result
-}
-
-# Repair works on its own estimate, because on a routed block without one
-# the resizer fails to rebuffer (RSZ-0074). The fillers go first, as their
-# removal after the estimate stops the resizer (EST-0104). The table shows
-# what the estimate gave.
-remove_fillers
-estimate_parasitics -placement
-set estimated [figures]
-
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set state_before [net_state]
-
-# Global routing takes a routed net's wires as its route, and on some nets
-# that route misses a pin, which stops the resizer (RSZ-0074). The wires
-# are detached during repair, so that it reads the guides, and go back to
-# the nets that keep their pins and guides.
-set wires {}
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { ![$net isSpecial] && $wire ne "NULL" } {
-    dict set wires [$net getName] $wire
-    $wire detach
+# Repair runs on what the extraction shows: a negative slack at either
+# corner, or a slew, capacitance or fanout violation. Otherwise the routed
+# database is kept as it is, because repair on an estimate would change
+# cells that meet their limits.
+set needed 0
+foreach corner $::env(CORNERS) {
+  if { [dict get $before "setup slack, $corner"] < 0 || [dict get $before "hold slack, $corner"] < 0 } {
+    set needed 1
   }
 }
-global_route -start_incremental
-
-# Repair at both corners
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
-repair_timing_helper -setup
-repair_timing_helper -hold
-
-#--------------------------------------------------------------------------
-# Legalization of new and resized cells
-#--------------------------------------------------------------------------
-
-# Every other cell is locked, so that it keeps its place and its wires.
-set added   0
-set resized 0
-set locked  {}
-foreach inst [$block getInsts] {
-  set inst_name [$inst getName]
-  if { ![dict exists $masters $inst_name] } {
-    incr added
-  } elseif { [dict get $masters $inst_name] ne [[$inst getMaster] getName] } {
-    incr resized
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+foreach item {"max slew violations" "max capacitance violations" "max fanout violations"} {
+  if { [dict get $before $item] > 0 } {
+    set needed 1
   }
 }
-set removed [expr { [dict size $masters] + $added - [llength [$block getInsts]] }]
-
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set crowded [catch { detailed_placement } message]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Where the gaps are too few, the neighbours move as well. Their nets are
-# then rerouted with the rest.
-if { $crowded } {
-  utl::warn FLW 978 "ECO: legalization among locked cells failed ($message), neighbours may move"
-  detailed_placement
-}
-check_placement -verbose
-
-#--------------------------------------------------------------------------
-# Routing of changed nets
-#--------------------------------------------------------------------------
-
-global_route -end_incremental -congestion_report_file ${report}_congestion.rpt
-
-set state_after [net_state]
+set estimated $before
+set added    0
+set resized  0
+set removed  0
 set rerouted 0
-dict for {net_name items} $state_after {
-  if { ![dict exists $state_before $net_name] || [dict get $state_before $net_name] ne $items } {
-    incr rerouted
-  }
+if { !$needed } {
+  utl::info FLW 979 "ECO: no negative slack and no limit violation on the extracted parasitics, nothing to repair"
 }
-dict for {net_name wire} $wires {
-  set net [$block findNet $net_name]
-  if { $net ne "NULL" && [dict get $state_before $net_name] eq [dict get $state_after $net_name] } {
-    $wire attach $net
+
+if { $needed } {
+  #--------------------------------------------------------------------------
+  # Repair
+  #--------------------------------------------------------------------------
+
+  # Pins and guides of each signal net, with each cell's master and place, so
+  # that a net whose pins or global route changed can be found.
+  proc net_state { } {
+    set result {}
+    foreach net [[ord::get_db_block] getNets] {
+      if { [$net isSpecial] } {
+        continue
+      }
+      set items {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                            [$inst getLocation] [$inst getOrient]]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend items [$bterm getName]
+      }
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend items [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      dict set result [$net getName] [lsort $items]
+    }
+    return $result
+  }
+
+  # Repair works on its own estimate, because on a routed block without one
+  # the resizer fails to rebuffer (RSZ-0074). The fillers go first, as their
+  # removal after the estimate stops the resizer (EST-0104). The table shows
+  # what the estimate gave.
+  remove_fillers
+  estimate_parasitics -placement
+  set estimated [figures]
+
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set state_before [net_state]
+
+  # Global routing takes a routed net's wires as its route, and on some nets
+  # that route misses a pin, which stops the resizer (RSZ-0074). The wires
+  # are detached during repair, so that it reads the guides, and go back to
+  # the nets that keep their pins and guides.
+  set wires {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { ![$net isSpecial] && $wire ne "NULL" } {
+      dict set wires [$net getName] $wire
+      $wire detach
+    }
+  }
+  global_route -start_incremental
+
+  # Repair at both corners
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+
+  #--------------------------------------------------------------------------
+  # Legalization of new and resized cells
+  #--------------------------------------------------------------------------
+
+  # Every other cell is locked, so that it keeps its place and its wires.
+  set added   0
+  set resized 0
+  set locked  {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if { ![dict exists $masters $inst_name] } {
+      incr added
+    } elseif { [dict get $masters $inst_name] ne [[$inst getMaster] getName] } {
+      incr resized
+    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set removed [expr { [dict size $masters] + $added - [llength [$block getInsts]] }]
+
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set crowded [catch { detailed_placement } message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Where the gaps are too few, the neighbours move as well. Their nets are
+  # then rerouted with the rest.
+  if { $crowded } {
+    utl::warn FLW 978 "ECO: legalization among locked cells failed ($message), neighbours may move"
+    detailed_placement
+  }
+  check_placement -verbose
+
+  #--------------------------------------------------------------------------
+  # Routing of changed nets
+  #--------------------------------------------------------------------------
+
+  global_route -end_incremental -congestion_report_file ${report}_congestion.rpt
+
+  set state_after [net_state]
+  set rerouted 0
+  dict for {net_name items} $state_after {
+    if { ![dict exists $state_before $net_name] || [dict get $state_before $net_name] ne $items } {
+      incr rerouted
+    }
+  }
+  dict for {net_name wire} $wires {
+    set net [$block findNet $net_name]
+    if { $net ne "NULL" && [dict get $state_before $net_name] eq [dict get $state_after $net_name] } {
+      $wire attach $net
+    } else {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 970 "ECO: $added cells added, $resized resized, $removed removed, $rerouted nets to route"
+
+  # Detailed routing
+  set route_args [list -output_drc ${report}_drc.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+  # On a routed block, detailed_route can stop with DRT-1231 on the pins of
+  # nets that the repair did not touch. Their wires are destroyed as well, and
+  # the route is run once more.
+  proc route { arguments } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$arguments } message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    set lines [regexp -all -line -inline {^.*DRT-1231.*$} "$log\n$message"]
+    if { [llength $lines] == 0 } {
+      error $message
+    }
+    set block [ord::get_db_block]
+    set nets {}
+    foreach word [regexp -all -inline {[^\s(),']+} [join $lines]] {
+      set iterm [$block findITerm $word]
+      set net   [$block findNet $word]
+      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+        set net [$iterm getNet]
+      }
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        dict set nets [$net getName] [$net getWire]
+      }
+    }
+    if { [dict size $nets] == 0 } {
+      error "DRT-1231 names no routed pin or net of the design: $message"
+    }
+    dict for {net_name wire} $nets {
+      odb::dbWire_destroy $wire
+    }
+    utl::warn FLW 971 "DRT-1231: wires of [dict size $nets] more nets destroyed, routing again"
+    detailed_route {*}$arguments
+  }
+
+  if { $added + $resized + $removed + $rerouted == 0 } {
+    utl::info FLW 972 "ECO: nothing to repair, the routing is kept as read"
   } else {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 970 "ECO: $added cells added, $resized resized, $removed removed, $rerouted nets to route"
-
-# Detailed routing
-set route_args [list -output_drc ${report}_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# On a routed block, detailed_route can stop with DRT-1231 on the pins of
-# nets that the repair did not touch. Their wires are destroyed as well, and
-# the route is run once more.
-proc route { arguments } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route {*}$arguments } message]
-  set log [utl::teeStringEnd]
-  if { !$failed } {
-    return
-  }
-  set lines [regexp -all -line -inline {^.*DRT-1231.*$} "$log\n$message"]
-  if { [llength $lines] == 0 } {
-    error $message
-  }
-  set block [ord::get_db_block]
-  set nets {}
-  foreach word [regexp -all -inline {[^\s(),']+} [join $lines]] {
-    set iterm [$block findITerm $word]
-    set net   [$block findNet $word]
-    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-      set net [$iterm getNet]
-    }
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      dict set nets [$net getName] [$net getWire]
-    }
-  }
-  if { [dict size $nets] == 0 } {
-    error "DRT-1231 names no routed pin or net of the design: $message"
-  }
-  dict for {net_name wire} $nets {
-    odb::dbWire_destroy $wire
-  }
-  utl::warn FLW 971 "DRT-1231: wires of [dict size $nets] more nets destroyed, routing again"
-  detailed_route {*}$arguments
-}
-
-if { $added + $resized + $removed + $rerouted == 0 } {
-  utl::info FLW 972 "ECO: nothing to repair, the routing is kept as read"
-} else {
-  route $route_args
-  set violations [drt::detailed_route_num_drvs]
-
-  # Rerouted nets can break antenna rules again.
-  set rounds 0
-  while { $violations == 0 && [check_antennas] > 0 && $rounds < 3 } {
-    repair_antennas
-    detailed_route {*}$route_args
+    route $route_args
     set violations [drt::detailed_route_num_drvs]
-    incr rounds
-  }
-  if { $violations > 0 } {
-    write_db $stem-failed.odb
-    utl::error FLW 973 "ECO: detailed routing left $violations violations (${report}_drc.rpt)"
+
+    # Rerouted nets can break antenna rules again.
+    set rounds 0
+    while { $violations == 0 && [check_antennas] > 0 && $rounds < 3 } {
+      repair_antennas
+      detailed_route {*}$route_args
+      set violations [drt::detailed_route_num_drvs]
+      incr rounds
+    }
+    if { $violations > 0 } {
+      write_db $stem-failed.odb
+      utl::error FLW 973 "ECO: detailed routing left $violations violations (${report}_drc.rpt)"
+    }
   }
 }
 
@@ -298,8 +324,10 @@ if { $added + $resized + $removed + $rerouted == 0 } {
 # Fill and supply
 #--------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
-check_placement
+if { $needed } {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
 global_connect
 
 if { ![design_is_routed -verbose] } {

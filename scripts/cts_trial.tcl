@@ -52,6 +52,9 @@ foreach clock {clk clk_reg} {
   }
   set times [lsort -real $times]
   set count [llength $times]
+  set slews [lsort -real -decreasing [lmap pin [dict keys $pins] { get_property $pin slew_max }]]
+  puts [format "TRIAL %s: clock pin slew worst %.1f ps, 99th percentile %.1f ps" $clock \
+    [lindex $slews 0] [lindex $slews [expr { $count / 100 }]]]
   puts [format "TRIAL %s: %d sinks, mean %.1f ps, min %.1f, 5%% %.1f, 95%% %.1f, max %.1f" \
     $clock $count [expr { [tcl::mathop::+ {*}$times] / $count }] [lindex $times 0] \
     [lindex $times [expr { $count / 20 }]] [lindex $times [expr { $count * 19 / 20 }]] \
