@@ -4,71 +4,449 @@ Charge Spreader Integration Notes
 
 .. sectnum::
 
-The charge spreader is a flat hard macro with one supply pair, two clocks and three interfaces on three edges. The chip carries eight copies, one per simulation replica. These notes give what the top level must provide and what it receives.
+The charge spreader (``csu``) is a flat ASAP7 hard macro of 200.016 x 155.52 um with one supply pair, two clocks from one source, and three interfaces on three edges. It takes atoms from the pair-list block at its west edge, streams the finished charge mesh to the FFT block at its east edge, and is configured over AXI4-Lite at its north edge. The chip carries eight copies, one per simulation replica. These notes give what the chip top level must provide and what it receives. Figures that come from a run name it. R6 is the closure run, whose finished database was judged by the full sign-off, and R5 the first full sign-off run before it.
 
-Views
-=====
+Pins and Neighbours
+===================
 
-The macro is handed over as the views in the following table, all built by ``make views`` from the routed database.
+Pins lie on the edge that faces the logic they serve, as the following table gives. Positions are from the south-west corner of the die, and the core starts 2.16 um inside each edge. Every signal pin sits on one of the two layers of its edge. The exact shapes are in the abstract (``csu.lef``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 9 35 9 22 25
 
-   * - View
-     - Content
-   * - GDS
-     - layout of the macro, kit cells included
-   * - LEF
-     - abstract with pins on M4 to M7 and supply pins on M9
-   * - Liberty
-     - timing models at the SS and FF corners, each written in a session of its own
-   * - Verilog
-     - final netlist with scan
-   * - SPEF
-     - extracted parasitics of the final layout
-   * - SDC
-     - constraints of modes ``func`` and ``shift``
+   * - Edge
+     - Ports
+     - Layers
+     - Range along the edge
+     - Neighbour
+   * - west
+     - ``atom_valid``, ``atom_data[127:0]``, ``atom_last``, ``atom_ready`` (131 pins)
+     - M4, M6
+     - 47.52 to 108.00 um from the south edge
+     - pair-list block
+   * - east
+     - ``mesh_valid``, ``mesh_data[255:0]``, ``mesh_last``, ``mesh_ready`` (259 pins)
+     - M4, M6
+     - 47.52 to 108.00 um from the south edge
+     - FFT block, close by
+   * - north
+     - ``s_axil_*`` (106 pins)
+     - M5, M7
+     - 2.16 to 56.96 um from the west edge
+     - register bus
+   * - south
+     - ``clk``, ``clk_reg``, ``rst_n``, ``rst_reg_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (37 pins)
+     - M5, M7
+     - 56.96 to 90.22 um from the west edge
+     - clock, reset and test control
+
+The west and east pins take the middle 40% of the core height, so the two streams pass straight through the block from the pair-list block to the FFT block. The AXI pins lie over the register file in the north-west, and the south pins lie between the front end and the south row of banks, clear of the banks. Signals inside the block route on M1 to M7. M8 and M9 carry the block's supply mesh, and no signal of the top may cross the block on any layer.
 
 Clocks
 ======
 
-``clk`` (889 ps) and ``clk_reg`` (1778 ps) come from one source. ``clk_reg`` is divided by two outside the macro, and each of its rising edges must coincide with a rising edge of ``clk``. Paths between the two domains inside the macro are timed with 20 ps of extra uncertainty each way, so the skew between the ``clk`` and ``clk_reg`` pins, at every corner, must stay within 20 ps. A larger skew can break hold inside the macro, and the Liberty model does not show these internal paths.
+``clk`` and ``clk_reg`` come from one source. ``clk_reg`` is divided by two outside the block, and each of its rising edges coincides with a rising edge of ``clk``. Every path between the two domains inside the block is timed as synchronous, so the block has no synchronizer between them. The following table gives the clocks of each mode.
 
-In scan shift both clocks run at 10 ns with coincident edges, and ``scan_en`` is 1. In functional operation ``scan_en`` must be held at 0.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - func
+     - shift
+     - Drives
+   * - ``clk``
+     - 889 ps
+     - 10 ns
+     - datapath, banks, readout, core control, counters, scan chains 0 to 14
+   * - ``clk_reg``
+     - 1778 ps
+     - 10 ns
+     - AXI4-Lite slave and staging registers, scan chain 15
+
+The rising edges of the two clocks must reach the ``clk`` and ``clk_reg`` pins within 20 ps of each other, at every corner and in both modes. The block's paths between the domains are timed with these 20 ps added to the uncertainty each way (47 ps for setup and 28 ps for hold). A larger skew between the pins can break setup or hold inside the block, and the timing views do not show these internal paths.
+
+The block's own trees start at the two pins. The following table gives their insertion from the pin to the registers, which the chip tree must take into account to balance the block's registers with those of its neighbours. The ``clk_reg`` tree is balanced to the mean of ``clk`` inside the block. The timing views carry the earliest and latest insertion of each pin at their corner (``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - ``clk`` mean insertion
+     - 278.2 ps
+     - 165.9 ps
+     - R6
+   * - ``clk`` skew over all registers
+     - 73.8 ps
+     - 44.6 ps
+     - R6
+   * - ``clk_reg`` mean insertion after the mean of ``clk``
+     - -4.1 ps
+     - +1.9 ps
+     - R6
 
 Resets
 ======
 
-``rst_n`` and ``rst_reg_n`` are asynchronous and low active, and each is synchronized inside the macro. Each must stay low for at least four edges of its clock. The two resets may be used apart. The effect of each alone is given in the Charge Spreader Interface, section 5.
+Each clock domain has its own low-active reset pin, ``rst_n`` for ``clk`` and ``rst_reg_n`` for ``clk_reg``. The pins are asynchronous, so they may fall and rise at any time, with no timing relation to the clock. Each pin is sampled by a two-flop synchronizer in its own domain, and no flop of the block has an asynchronous reset. Assertion and release both take effect through the synchronizer, so the domain's clock must run while its reset is low, and a reset must be held low for at least four rising edges of its clock. The wire from each pin to its first synchronizer stage is held within 400 ps.
 
-Interfaces
-==========
-
-The following table gives the timing budgets outside the macro, from the mean clock arrival at its registers.
+Counted in rising edges of the domain's clock, with E1 the first edge at which the pin is sampled low, the domain's ready and valid outputs are low from just after E2, and its registers take their reset values at E3. After the pin rises, the outputs may rise again just after the second edge at which it is sampled high, so the first transfer can complete at the third. The following table gives the ports during and after each reset alone. The Charge Spreader Interface, section 5, gives the effect on the registers and the mesh.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 20 40
+   :widths: 14 26 30 30
+
+   * - Reset
+     - Ports
+     - During reset
+     - After release
+   * - ``rst_n``
+     - ``atom_ready``
+     - low from just after E2, and an atom taken at E1 or E2 is discarded
+     - low through CLEAR (at most 130 cycles) and IDLE, until the first CTRL.APPLY
+   * - ``rst_n``
+     - ``mesh_valid``, ``mesh_last``
+     - low from just after E2, and a stream in progress is abandoned
+     - low until the next READOUT
+   * - ``rst_n``
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - low from the first ``clk_reg`` edge after the core enters reset. A write accepted just before waits, and a response already owed is still given.
+     - high again from the first ``clk_reg`` edge after the core leaves reset
+   * - ``rst_reg_n``
+     - every AXI ready and valid output
+     - low from just after E2, and a transaction in progress is abandoned without a response
+     - a request may be offered in the first cycle after release and is accepted once the ready outputs rise
+   * - ``rst_reg_n``
+     - ``atom_*``, ``mesh_*``
+     - unaffected, and the core keeps running with its working set
+     - unaffected
+
+Port Budgets
+============
+
+Every output comes from a register at its edge, and every input reaches a register at its edge through at most a skid buffer's multiplexer. Budgets count from the mean clock arrival at the block's registers, so a chip tree that balances the block's registers with the neighbour's gives the neighbour's register the same reference. The outside budget is the time that the neighbour and the top's wiring may take, before uncertainty: for an input, from the launching edge to the pin, and for an output, from the pin to the capturing edge. The minimum outside delay is 0 ps on every port. The following table gives the budgets of each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 30
 
    * - Ports
      - Clock
-     - Budget
-     - Edge and neighbour
-   * - ``atom_*``
+     - Outside, func
+     - Outside, shift
+     - Inside, func, before uncertainty
+   * - ``atom_valid``, ``atom_data``, ``atom_last``, ``atom_ready``
      - ``clk``
      - 400 ps
-     - west, pair-list block
-   * - ``mesh_*``
+     - 400 ps
+     - 489 ps
+   * - ``mesh_ready``, ``mesh_valid``, ``mesh_data``, ``mesh_last``
      - ``clk``
      - 355 ps
-     - east, FFT block close by
+     - 355 ps
+     - 534 ps
    * - ``s_axil_*``
      - ``clk_reg``
      - 890 ps
-     - north, register bus
+     - 890 ps
+     - 888 ps
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 400 ps
+     - 4000 ps
+     - 489 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_reg``
+     - 400 ps
+     - 4000 ps
+     - 1378 ps
+   * - ``scan_en``
+     - ``clk``
+     - held at 0
+     - held at 1
+     - the whole period
+   * - ``rst_n``, ``rst_reg_n``
+     - none
+     - 400 ps from the pin to the first synchronizer stage
+     - same
+     - none
+
+The top's wiring gets what remains of the outside budget after the neighbour's own part: its clock to output for an input of the block, and its input setup for an output of the block, both counted from the neighbour's mean register arrival. The budgets hold with the block's inputs driven by a four-drive buffer (BUFx4) and its outputs loaded with 4 fF, which are the sign-off's conditions. The timing views give the block's own part at the pin, for zero input slew and for any output load (section 7).
 
 Power
 =====
 
-The macro's supply pins are on M9 and its grid reaches M1 through M8 and M9 straps. Signals use M1 to M7 only, so M8 and M9 above the macro belong to the chip's power. Static drop inside the macro is held within 3% of each rail at full load, counting 1.5 mW for each SRAM. The drop of the chip grid above it adds to that figure and must be budgeted at the top level.
+The block has one supply pair, VDD and VSS, and both pins are straps on M9. Its grid (``flow/pdn.tcl``) has M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, sparse M7 straps, and an M8 and M9 mesh on a 21.6 um pitch. The M9 straps run north to south over the core, 1.6 um wide, with nine of each net. VSS straps start at x = 5.36 um and VDD straps at x = 16.16 um, each repeating every 21.6 um. The chip grid must land on every strap. The following table gives the block's power figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Value
+     - Run
+   * - power at full load (sustained workload), of which banks
+     - 46.03 mW, 13.09 mW
+     - R6
+   * - current at full load, at 0.70 V
+     - 65.8 mA
+     - R6
+   * - power when idle, of which banks
+     - 14.57 mW, 13.03 mW
+     - R5
+   * - current when idle, at 0.70 V
+     - 20.8 mA
+     - R5
+   * - static drop inside the block at full load, from the M9 pins
+     - 1.60% (11.2 mV)
+     - R6
+   * - share of the 3% left for the chip grid up to the M9 pins
+     - 1.40% (9.8 mV)
+     - R6
+
+The drops of the block and of the chip grid add, and together they must stay within 3% of the supply on each rail. The chip grid's share is what the block's own drop leaves, so it shrinks if a later run of the block has a larger drop. The bank power in these figures is an estimate (section 8).
+
+Scan
+====
+
+The block has full scan, with 16 chains as the following table gives. No chain crosses from one clock to the other, and the banks are not scanned. ASAP7's scan flop has only an inverted output, so every flop of a chain inverts the data that passes it, and the pattern generator must read the chain order from the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Ports
+     - Run
+   * - 0 to 14
+     - ``clk``
+     - 599 or 600
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - R6
+   * - 15
+     - ``clk_reg``
+     - 407
+     - ``scan_in[15]``, ``scan_out[15]``
+     - R6
+
+The chains hold 9,394 flops in all (R6). Each chain is ordered by falling clock arrival, so its order comes from the netlist of the run, not from placement alone. They shift at 100 MHz, with both clocks at 10 ns and their rising edges coincident, and ``scan_en`` at 1. ``scan_en`` switches only between shift and capture and takes the whole period to reach every flop and clock gate. In functional operation ``scan_en`` must be held at 0, ``scan_in`` must be driven to a fixed level, and ``scan_out`` carries the last flop of each chain, which toggles with the function.
+
+Views
+=====
+
+The block is handed over as the views of the following table, all written by ``make handoff`` from one routed database into ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - File
+     - Content
+   * - ``csu.gds``
+     - layout with top cell ``csu``, the standard cells included. The banks are empty cells, which the chip fills from the kit.
+   * - ``csu.lef``
+     - abstract: outline, signal pins on their edges and layers, VDD and VSS on the M9 straps, obstructions over the whole block on M1 to M8
+   * - ``csu_ss.lib``, ``csu_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session with only its own corner loaded, with clock pin insertion, setup and hold at the inputs, clock to output, leakage and area
+   * - ``csu.v``
+     - final netlist, flat, with the eight banks as instances of ``fakeregfile_128x64`` that it does not define
+   * - ``csu_nominal.spef``
+     - extracted parasitics, one file for each model of the kit's extraction rules (ASAP7 has one, which both corners use)
+   * - ``csu.sdc``
+     - constraints of modes ``func`` and ``shift`` (``SIGNOFF_MODE``), which read no other file
+   * - ``MANIFEST``
+     - size and SHA-256 of every file, the commit, the run and the database that made them
+
+The SDC is ``constraints/csu_integration.sdc`` with the two reference registers of the port budgets named for the database, so that the budgets count from the mean clock arrival as in sign-off. It reads no other file and sets no driving cell. The timing views are written from it with the references left empty, and their setup, hold and clock to output do not depend on the port budgets. The models carry no derate and no uncertainty, so the top applies its own.
+
+The model writer gives each output a single arc, taken from the latest register that reaches it. Several outputs also have an earlier path, because the synchronized reset gates the ready and valid outputs, so the views overstate the early clock to output by up to 153 ps (``s_axil_awready`` at SS in the trial below). For hold at the receiving block, the top must take the block's own early figures of the table below, or time the interface with the netlist and SPEF.
+
+``make handoff-check`` reads the views back. OpenSTA links each Liberty view into a top that holds one ``csu`` instance and checks its pins against the netlist. OpenROAD reads the abstract and checks its outline, pin edges and layers, supply pins and obstructions. KLayout reads the GDS and checks the top cell, its outline and a label on the right layer over every pin of the abstract. The hand-off SDC is read on the netlist in both modes, with both reference registers found. Then every port is timed at zero outside delay, without uncertainty and derates, on the model and on the block's netlist with its SPEF at the same corner. Setup, hold and clock insertion must agree within 1 ps. The late clock to output must agree within 10 ps, because the writer leaves out part of the wire delay between the last driver and the output pin (up to 8.2 ps in the trial). The early clock to output is reported and not judged, for the reason above. ``make handoff-check-fault`` damages a copy of the views, once with 30 ps more setup on ``mesh_ready`` at SS and once with ``atom_valid`` left out of the abstract, and must see the check fail in the timing step and in the abstract step.
+
+The following table compares the timing views with the block's own timing, from a trial of the check on the tree database (``4_1_cts``) of the main run after commit 852f967, with placement parasitics in place of the SPEF. Setup and hold are at the pin, clock to output runs from the clock pin to the output pin at 4 fF, and all figures are in ps. Each entry is the worst port of its group at that corner, and the last column is the largest difference over all ports of the group at either corner. The table will be replaced by that of the hand-off of the closure run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 10 10 10 10 10
+
+   * - Ports
+     - Figure
+     - SS Liberty
+     - SS block
+     - FF Liberty
+     - FF block
+     - Largest difference
+   * - ``atom_valid``, ``atom_data``, ``atom_last``
+     - setup at the pin
+     - 100.7
+     - 100.7
+     - 59.5
+     - 59.5
+     - 0.00
+   * - ``atom_valid``, ``atom_data``, ``atom_last``
+     - hold at the pin
+     - 199.5
+     - 199.5
+     - 126.2
+     - 126.2
+     - 0.00
+   * - ``atom_ready``
+     - clock to output, late
+     - 554.8
+     - 558.7
+     - 316.6
+     - 321.5
+     - 4.84
+   * - ``atom_ready``
+     - clock to output, early
+     - 539.6
+     - 466.9
+     - 308.1
+     - 278.3
+     - 72.77
+   * - ``mesh_valid``, ``mesh_data``, ``mesh_last``
+     - clock to output, late
+     - 564.0
+     - 570.4
+     - 329.0
+     - 336.9
+     - 7.83
+   * - ``mesh_valid``, ``mesh_data``, ``mesh_last``
+     - clock to output, early
+     - 387.7
+     - 370.7
+     - 230.1
+     - 221.3
+     - 64.97
+   * - ``mesh_ready``
+     - setup at the pin
+     - 141.1
+     - 141.1
+     - 79.1
+     - 79.1
+     - 0.00
+   * - ``mesh_ready``
+     - hold at the pin
+     - 210.4
+     - 210.4
+     - 122.4
+     - 122.4
+     - 0.00
+   * - AXI4-Lite inputs
+     - setup at the pin
+     - -93.0
+     - -93.0
+     - -69.0
+     - -69.0
+     - 0.00
+   * - AXI4-Lite inputs
+     - hold at the pin
+     - 214.6
+     - 214.6
+     - 139.1
+     - 139.1
+     - 0.00
+   * - AXI4-Lite outputs
+     - clock to output, late
+     - 583.7
+     - 583.9
+     - 331.0
+     - 331.2
+     - 0.92
+   * - AXI4-Lite outputs
+     - clock to output, early
+     - 414.5
+     - 400.3
+     - 243.2
+     - 236.5
+     - 152.64
+   * - ``scan_in``
+     - setup at the pin
+     - -116.9
+     - -116.9
+     - -76.4
+     - -76.4
+     - 0.00
+   * - ``scan_in``
+     - hold at the pin
+     - 226.9
+     - 226.9
+     - 126.9
+     - 126.9
+     - 0.00
+   * - ``scan_out``
+     - clock to output, late
+     - 511.8
+     - 519.2
+     - 309.6
+     - 317.8
+     - 8.17
+   * - ``scan_out``
+     - clock to output, early
+     - 413.8
+     - 397.8
+     - 242.1
+     - 233.2
+     - 20.97
+   * - ``clk`` pin
+     - insertion early
+     - 230.6
+     - 230.6
+     - 134.3
+     - 134.3
+     - 0.00
+   * - ``clk`` pin
+     - insertion late
+     - 323.6
+     - 323.6
+     - 192.5
+     - 192.5
+     - 0.00
+   * - ``clk_reg`` pin
+     - insertion early
+     - 285.2
+     - 285.2
+     - 175.7
+     - 175.7
+     - 0.00
+   * - ``clk_reg`` pin
+     - insertion late
+     - 319.0
+     - 318.9
+     - 195.6
+     - 195.6
+     - 0.00
+
+Memory Estimates
+================
+
+The eight banks are ``fakeregfile_128x64`` macros of the kit, which has only a typical timing view and a placeholder power model. The block times them with a 10% derate at every corner, so every figure that depends on a bank's timing rests on the typical view and is an estimate. For power and drop each bank counts 1.5 mW at full load, the figure of the specification, in place of the view's clock pin energy, so the power and drop figures of section 5 are estimates too. The leakage in the timing views includes the banks' leakage from the kit's view. A real memory's views would change all of these.
+
+Rebuilding
+==========
+
+The block and its views are rebuilt from a clean checkout with the following commands, in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - Result
+   * - ``make final``
+     - synthesis through routing, fill, GDS and the ECO stage (``7_eco.odb``, ``7_eco.gds``)
+   * - ``make signoff-full``
+     - every sign-off check on the final database
+   * - ``make handoff HANDOFF_RUN=name``
+     - the views and their manifest in ``build/handoff``, from the ECO stage's database unless ``HANDOFF_STAGE`` names another stage
+   * - ``make handoff-check``
+     - the read-back of section 7, with the comparison table in ``build/handoff_check/clean/comparison.rst``
+   * - ``make handoff-check-fault``
+     - the read-back on damaged copies, which must fail

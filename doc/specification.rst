@@ -227,6 +227,8 @@ Size
 
 The plan estimated 42,000 synthesized cells at LANES = 8 and about 50,000 placed cells with scan, clock tree and repair buffers, of which about 10,500 flops. The largest parts were to be the lanes (about 12,000 cells), the front end (8,000), the accumulate slices (7,000), the readout with its buffer (3,000) and the crossbar (3,000). The first synthesis gave 75,508 cells at LANES = 8. At LANES = 4, with the front end split into more stages for 889 ps and ABC's delay script, the block has 92,969 synthesized and 92,999 placed cells (9,394 flops) in 11,829 um2 of standard cells. The run records give the counts by unit.
 
+The planned size is therefore the size measured at LANES = 4: about 93,000 synthesized cells, and 98,388 placed cells after closure (run R6), of which 3,582 are hold buffers. The first figure of 50,000 placed cells was an estimate, so neither the function nor LANES is changed to meet it.
+
 The plan estimated 7,400 um2 of standard cells and 2,250 um2 of SRAM, a core of about 19,700 um2 (160 x 123 um at 1.3:1) at a starting utilization of 47% (standard cells and macros over the core). The floorplan script sizes the core from the synthesized area at 47%, which now gives 195.7 x 151.2 um. The outline is fixed at RTL freeze from the measured area.
 
 Floorplan

@@ -86,6 +86,24 @@ Every flow run that decided something is listed below, with the stage it reached
      - +2.2
      - 109,545
      - 13,294
+   * - R6
+     - de5b05d
+     - clock tree
+     - flow
+     - +10.0
+     - 0
+     - +14.1
+     - 98,113
+     - n/a
+   * - R6
+     - de5b05d
+     - routed, sign-off
+     - func
+     - -0.79
+     - -0.79
+     - +4.4
+     - 98,388
+     - 12,426
 
 Cells are synthesized cells at global placement and placed cells (taps excluded) after detailed placement and later stages. R2 was an intermediate netlist whose counts were not kept.
 
@@ -98,3 +116,4 @@ The records of the runs are:
 * ``r3_placed_timing.rst``: the pipelined front end and the delay-mapped netlist at 889 ps, with the density map and the layout picture.
 * ``r4_clock_tree.rst``: the clock tree's buffers, the banks' clocks, the balance of ``clk_reg`` and the hold repair of the scan links.
 * ``r5_first_signoff.rst``: routing and the first full sign-off run, with the layout picture and its misses. Its figures are in ``signoff.csv``.
+* ``r6_closure.rst``: the closure run, with clock gates on one level, the planned ``scan_en`` tree, chains ordered by clock arrival, the tree, routing and the full sign-off of the finished database. ``signoff.csv`` still holds R5's figures.

@@ -1,16 +1,53 @@
 # csu: charge spreader
 
-The charge spreader spreads point charges onto the periodic 3-D charge mesh of one molecular dynamics replica with fourth-order B-splines. Atoms arrive on a 128-bit stream at the west edge, are transformed into fractional box coordinates, scaled to the grid and expanded into 64 weighted stencil points, which a crossbar steers into eight two-port SRAM banks for read-add-write accumulation. At the end of each timestep the mesh (up to 16 x 16 x 8 points) streams out at the east edge, 256 bits per cycle, and is cleared as it is read. Software configures the box and the grid over AXI4-Lite. The block is a flat ASAP7 macro at 1.125 GHz with eight `fakeregfile_128x64` banks, built from SystemVerilog with OpenROAD-flow-scripts.
+The charge spreader spreads point charges onto the periodic 3-D charge mesh of one molecular dynamics replica with fourth-order B-splines. Atoms arrive on a 128-bit stream at the west edge, are transformed into fractional box coordinates, scaled to the grid and expanded into 64 weighted stencil points, which a crossbar steers into eight two-port SRAM banks for read-add-write accumulation. At the end of each timestep the mesh (up to 16 x 16 x 8 points) streams out at the east edge, 256 bits per cycle, and is cleared as it is read. Software configures the box and the grid over AXI4-Lite. The block is a flat ASAP7 macro of 200.016 x 155.52 um at 1.125 GHz with eight `fakeregfile_128x64` banks, built from SystemVerilog with OpenROAD-flow-scripts.
 
-![Routed design](runs/images/routed_layout.png)
+<img src="runs/images/routed_layout.png" alt="Routed design" width="360">
 
-The picture is the routed design of run R5, with the fill cells in grey. The eight banks stand in facing pairs along the north and south edges, the front end fills the west, and the lanes, slices and readout fill the centre band.
+The picture is the routed design of run R6 (commit de5b05d), with the fill cells in grey. The banks stand in facing pairs along the north and south edges, the front end fills the west, and the lanes, slices and readout fill the centre band.
 
-**Status: not signed off.** The first full run of `signoff run signoff/csu.toml` on the routed design (R5) ended SIGNOFF FAIL: 26 checks passed, and `clocks` (port-register skew and two clock pins' slew) and `electrical` (slew on the scan enable tree) failed. Each miss stands in `signoff/pending` with its figure and cause. The hand-off views have not been written.
+## Status
+
+**Status: not signed off.** Run R6 rebuilt the block from synthesis with the closure changes and judged the finished database (`6_final`) with every check of `signoff run signoff/csu.toml`. It ended SIGNOFF FAIL with 25 checks passed: setup at SS misses by 0.79 ps on one endpoint of 20,030, and `clocks`, `electrical` and `record` failed only because `signoff/pending` still held R5's rows and `runs/signoff.csv` R5's figures. The three misses of R5 (port-register skew, clock pin slew and slew on the `scan_en` tree) pass. The ECO stage, which repairs the setup path with 12 buffers, had not finished its incremental routing when the run was recorded, so its database `7_eco`, which `signoff/csu.toml` names, has not been signed off, and `make signoff` has not yet run in one piece. Every open item stands in `signoff/pending` or below.
+
+Release 1.0 is not declared. It needs `make signoff` run once from a clean clone on the release commit, then `make handoff` and `signoff run signoff/csu.toml --release`, and that has not been done.
+
+The block is flat, with no hardened partition, so flat timing across a hierarchy does not apply to it: sign-off times the whole layout at once.
+
+## Targets and results
+
+The table gives each target of the specification against the figure measured in run R6 (runs/r6_closure.rst, commit de5b05d, figures in runs/signoff.csv), unless another run is named.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS | 889 ps | setup slack -0.79 ps in mode func at SS on 1 of 20,030 endpoints: **missed** (+155.9 ps at TT, +216.7 ps at FF, +275.0 ps in mode shift at SS) | R6 |
+| Hold | met at every corner | +4.4 ps at FF, +7.3 ps at SS, +6.4 ps at TT | R6 |
+| Register clock | 1778 ps, 2:1 with `clk` | timed as a generated clock in the same run; met | R6 |
+| Atom, mesh, AXI port budgets | 400, 355, 890 ps | `sdc` and `constrained` pass, and no port path misses | R6 |
+| Port-register skew | 5% of the period (44.45 ps) | 33.6 ps | R6 |
+| Clock pin slew at TT | 60 ps | met (`clocks`) | R6 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met (`electrical`) | R6 |
+| Grid updates per cycle | 4 to 8 | 4 (LANES = 4) | R6, bench `test=workload` |
+| Update slots per atom | at most 64 | 16 cycles x 4 = 64 | R6 |
+| Readout rate | at most 1.0 cycle per 256-bit beat | 1.0 | R6 |
+| Size | the size measured at LANES = 4 (specification, section Size), ceiling 100,000 | 92,961 synthesized; 98,388 placed, of which 3,582 hold buffers | R6 |
+| Outline | die_area_um2 31,106 to 31,107, 1.3:1 | die 200.016 x 155.52 um, 31,106.5 um2 | R6 |
+| Starting utilization | 47% | 47.2% with taps; 50.1% after routing | `make utilization-floorplan`, R6 |
+| Routing layers | M1 to M7, M8 and M9 for power | no signal above M7; `routing` passes with no violation | R6 |
+| Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.60% (11.2 mV) | R6 |
+| SLVT share | at most 25% | 0.42% (409 of 98,388 cells) | `make clock-report` on R6 |
+| Standard-cell idle power | at most 15% of full load | 4.37% (1.54 mW over 35.26 mW); not measured on R6 | `make power-idle power-ratio` on R5 |
+| DRC, LVS | no violation | both pass | R6 |
+| Scan | full scan, 16 chains | 9,394 scan flops in chains of 599 or 600 on `clk` and 407 on `clk_reg`; shift passes on every chain of `6_final.v` | `scripts/scan_shift.sh` on R6 |
+| Equivalence, gate simulation | final netlist equals the synthesized one; bench passes on both | `equiv`, `rtl` and `gatesim` pass | R6 |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | R6 |
+| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | R6 |
+
+Macro power is the 1.5 mW per bank that the requirements count, plus the leakage of the kit's placeholder view, so power and IR drop are estimates. Every SRAM timing figure rests on the kit's typical-only model with a 10% derate.
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 1a61961: `rtl/` has not changed since, and a later change needs a reason from a report, a review finding or a failing test. The outline was then fixed from the synthesized area (11,587.5 um2 of cells and 2,247.2 um2 of banks) at 47% starting utilization and 1.3:1, wide east-west, and `flow/floorplan.tcl` states it.
+The RTL is frozen at commit 1a61961: `rtl/` has not changed since. The outline was fixed from the synthesized area (11,587.5 um2 of cells and 2,247.2 um2 of banks) at 47% starting utilization and 1.3:1, wide east-west, and `flow/floorplan.tcl` states it.
 
 | Figure | Value |
 |---|---|
@@ -18,78 +55,47 @@ The RTL is frozen at commit 1a61961: `rtl/` has not changed since, and a later c
 | Die height | 155.520 um |
 | die_area_um2 | 31,106.5 |
 | Core | 195.696 x 151.200 um (29,589.2 um2), 2.16 um inside the die |
-| Utilization at the floorplan | 47.2% with taps, 46.8% without (`make utilization-floorplan`) |
-
-## Targets and results
-
-The table gives each target of the specification against the figure measured, with the run that measured it. R5 is the full sign-off run on the routed design (runs/r5_first_signoff.rst, figures in runs/signoff.csv).
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS | 889 ps | setup slack +38.4 ps in mode func at SS (+167.5 at TT, +229.6 at FF) | R5 |
-| Hold | met at every corner | +2.2 ps at FF, +12.3 at SS, +10.2 at TT | R5 |
-| Register clock | 1778 ps, 2:1 with `clk` | timed as a generated clock in the same run; met | R5 |
-| Atom, mesh, AXI port budgets | 400, 355, 890 ps | `sdc` and `slack` checks pass | R5 |
-| Port-register skew | 5% of the period (44.45 ps) | 68.0 ps at SS, 46.3 ps at TT: **missed**, 32 readout output registers | R5 |
-| Clock pin slew at TT | 60 ps | 93.4 ps on two pins: **missed** | R5 |
-| Slew, capacitance, fanout | Liberty's | 34 scan enable pins up to 339 ps against 320 ps: **missed** | R5 |
-| Grid updates per cycle | 4 to 8 | 4 (LANES = 4) | R5, bench `test=workload` |
-| Update slots per atom | at most 64 | 16 cycles x 4 = 64 | R5 |
-| Readout rate | 256 bits per cycle | 1.0 cycle per beat | R5 |
-| Placed cells | about 50,000, ceiling 100,000 | 92,961 synthesized; 109,545 placed, of which 16,840 repair and hold buffers | R5 |
-| Outline | 1.3:1, wide east-west | die 200.016 x 155.52 um (1.29:1) | R5 |
-| Starting utilization | 47% | 47.2% with taps (46.8% without); 53.0% after routing | `make utilization-floorplan`, R5 |
-| Routing layers | M1 to M7, M8 and M9 for power | no signal above M7; `routing` passes with no violation | R5 |
-| Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.67% (11.7 mV) | R5 |
-| SLVT share | at most 25% | 0.59% | `make clock-report` on R5 |
-| Standard-cell idle power | at most 15% of full load | 4.37% (1.54 mW over 35.26 mW) | `make power-idle power-ratio` on R5 |
-| DRC, LVS | no violation | both pass | R5 |
-| Scan | full scan, 16 chains | 9,394 scan flops in chains of 599 or 600 on `clk` and 407 on `clk_reg`; shift passes on every chain of the final netlist | `make scan-shift` on R5 |
-| Equivalence, gate simulation | final netlist equals the synthesized one; bench passes on both | `equiv`, `rtl` and `gatesim` pass | R5 |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | R5 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | R5 |
-
-Macro power is the 1.5 mW per bank that the requirements count, plus the leakage of the kit's placeholder view, so power and IR drop are estimates. Every SRAM timing figure rests on the kit's typical-only model with a 10% derate.
+| Utilization at the floorplan | 47.2% with taps (`make utilization-floorplan`) |
 
 ## Open items
 
-- Port-register skew: the readout's `mesh_data` output stage sits below two levels of clock gates and is clocked up to 68 ps before the mean insertion of `clk`.
-- Slew on the `scan_en` tree and on two clock pins of the readout after detailed routing. Both need an ECO on the routed database (resize or buffer, then incremental routing), which has not been written.
-- The banks are clocked 22 to 30 ps ahead of their slice's flops at SS, not the planned 50 ps (runs/r4_clock_tree.rst).
-- Stitching by location left 13,635 hold buffers on the scan links; the order by clock net (`CSU_SCAN_ORDER = clock`) needed 4,372 in a trial through the tree stage and has not been routed.
-- The placed cell count is above the planned 50,000 and the 100,000 ceiling once hold buffers are counted: 92,961 cells are synthesized and 109,545 placed.
-- The hand-off views of `make handoff` have not been written.
-- Surviving mutants: the last draw left one, `u_front.u_index.advance` stuck at 1 where it enables the index unit's charge queue. The extra writes happen only while the transform holds the charge and the write pointer stands still, so they store the same value into a free entry, and no port-level test can see them. This rests on reasoning, not on a proof. An earlier draw left bit 15 of a lane's weight product stuck at 0, which is equivalent because wxy never exceeds 29,128.
+- Setup at SS: -0.79 ps on one path from the index unit's charge weight to the charge lane (R6). The launching gate's branch arrives 49 ps after the capturing one's. The ECO stage's repair of it had not finished routing.
+- The ECO stage reruns pin access and a first detailed-routing pass over the whole block, about 30 minutes for a few nets, and met DRT-1231 on an untouched pin, which its retry handles by rerouting the named nets. It has not yet completed on this block.
+- `make signoff` from a clean checkout, `runs/signoff.csv` renewed by its `--record`, and release 1.0 are still to come.
+- The hand-off views (`make handoff`, `make handoff-check`) have been written and read back on the tree stage's database only, not on a routed one.
+- The idle power ratio was not measured on R6; R5's 4.37% stands.
+- The banks are clocked 20 to 28 ps ahead of their slice's flops at SS, not the planned 50 ps, because a slice's branch below its gate is only two buffer levels deep.
+- 3,582 hold buffers remain after routing, of which 2,860 are on functional paths between gated branches whose means differ by up to 70 ps, and 614 on scan links (run record R6).
+- Surviving mutant: `u_front.u_index.advance` stuck at 1 where it enables the index unit's charge queue. The extra writes happen only while the transform holds the charge and the write pointer stands still, so they store the same value into a free entry, and no port-level test can see them. This rests on reasoning, not on a proof.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3. `make model` also needs Debian's `rumur`.
+The project needs the machine's `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3. `make model` also needs Debian's `rumur`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI: model tests, the power ratio script's own test, four-state reset simulation, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and `signoff --early`, the floorplan check on damaged inputs, utilization at the floorplan, and the scan shift simulation of the placed chains with its fault cases |
+| `make signoff` | the whole flow to the ECO stage's GDS, then the full `signoff run signoff/csu.toml` (recording `runs/signoff.csv`), the idle power, the power ratio, the clock report, utilization at the floorplan and after routing, scan shift on the final netlist, the four-state reset simulation and the hold buffer classes, with one summary; it fails if any step fails |
 | `make place` | synthesis, floorplan, power grid and placement, each stage redone when its inputs' content changes |
-| `make place-report` | timing, unit places, density map and pictures of the placed design |
-| `make model` | the Murphi models of the accumulate slice and the timestep sequence (outside CI) |
-| `make final` | clock trees, routing, fill and GDS after placement |
+| `make final` | clock trees, routing, fill, GDS and the ECO stage (`make eco`), whose database `7_eco` is the one signed off |
 | `make signoff-full` | every check of `signoff run signoff/csu.toml` on the final layout, recording `runs/signoff.csv` |
+| `make clock-report` | insertion and skew by clock and by gated branch, port registers against the window less 10 ps, clock pin slew, bank lead and SLVT share at SS and FF |
 | `make power-idle power-ratio` | the idle run's power from the same analysis, and the standard-cell idle over sustained ratio (at most 15%) |
-| `make clock-report` | insertion, skew, bank lead and SLVT share at SS and FF |
-| `make utilization-floorplan`, `make utilization-final` | utilization at the floorplan (47% +- 1) and after routing |
 | `make scan-shift` | shift through every chain of the final netlist, with `make scan-shift-fault` failing on damaged chains |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC from the final database |
+| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/` and their read-back by OpenSTA, OpenROAD and KLayout, with `make handoff-check-fault` failing on damaged views |
+| `make model` | the Murphi models of the accumulate slice and the timestep sequence (outside CI) |
 
 `.ci/run` calls `make ci`. `build/` holds every generated file and is never committed.
 
-`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` on commit 852f967, with the flow changes that follow it, took 14 min 21 s on 20 December 2026 on 15 cores shared with another 8-thread flow run, against 22 min 7 s for the same steps run one after another.
+`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` on commit a3598c2 took 19 min 6 s on 20 December 2026, on 15 cores shared with a 12-thread detailed routing run; an earlier one, with the machine less loaded, took 14 min 21 s, against 22 min 7 s for the same steps run one after another.
 
 ## Documents
 
 - `doc/specification.rst`: the plan and bit-exact specification, with floorplan and clocking.
 - `doc/interface.rst`: ports, registers, formats and the outcome of every collision.
-- `doc/integration.rst`: what the chip top level must provide.
+- `doc/integration.rst`: what the chip top level must provide and may assume, with the hand-off views.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/pipeline_model.rst`: the model-checked accumulate pipeline.
 - `runs/`: the table of runs and their records.
