@@ -8,7 +8,7 @@ The picture is the routed design of run R6 (commit de5b05d), with the fill cells
 
 ## Status
 
-**Status: not signed off.** Run R6 rebuilt the block from synthesis with the closure changes and judged the finished database (`6_final`) with every check of `signoff run signoff/csu.toml`. It ended SIGNOFF FAIL with 25 checks passed: setup at SS misses by 0.79 ps on one endpoint of 20,030, and `clocks`, `electrical` and `record` failed only because `signoff/pending` still held R5's rows and `runs/signoff.csv` R5's figures. The three misses of R5 (port-register skew, clock pin slew and slew on the `scan_en` tree) pass. The ECO stage, which repairs the setup path with 12 buffers, had not finished its incremental routing when the run was recorded, so its database `7_eco`, which `signoff/csu.toml` names, has not been signed off, and `make signoff` has not yet run in one piece. Every open item stands in `signoff/pending` or below.
+**Status: not signed off.** Run R6 rebuilt the block from synthesis with the closure changes and judged the finished database (`6_final`) with every check of `signoff run signoff/csu.toml`. It ended SIGNOFF FAIL with 25 checks passed: setup at SS misses by 0.79 ps on one endpoint of 20,030, and `clocks`, `electrical` and `record` failed only because `signoff/pending` still held R5's rows and `runs/signoff.csv` R5's figures. The three misses of R5 (port-register skew, clock pin slew and slew on the `scan_en` tree) pass. The ECO stage, which repairs the setup path with 12 buffers, stopped in its incremental routing on DRT-1231 and was then killed for lack of memory, because sign-off ran beside it; it had not finished again when the run was recorded. Its database `7_eco`, which `signoff/csu.toml` names, has therefore not been signed off, and `make signoff` has not yet run in one piece. Every open item stands in `signoff/pending` or below.
 
 Release 1.0 is not declared. It needs `make signoff` run once from a clean clone on the release commit, then `make handoff` and `signoff run signoff/csu.toml --release`, and that has not been done.
 
@@ -60,7 +60,7 @@ The RTL is frozen at commit 1a61961: `rtl/` has not changed since. The outline w
 ## Open items
 
 - Setup at SS: -0.79 ps on one path from the index unit's charge weight to the charge lane (R6). The launching gate's branch arrives 49 ps after the capturing one's. The ECO stage's repair of it had not finished routing.
-- The ECO stage reruns pin access and a first detailed-routing pass over the whole block, about 30 minutes for a few nets, and met DRT-1231 on an untouched pin, which its retry handles by rerouting the named nets. It has not yet completed on this block.
+- The ECO stage reruns pin access and a first detailed-routing pass over the whole block for a few nets, needs about 29 GB, and met DRT-1231 on an untouched pin. Its retry, which reroutes the named nets, has not been seen to run, and the stage has not yet completed on this block.
 - `make signoff` from a clean checkout, `runs/signoff.csv` renewed by its `--record`, and release 1.0 are still to come.
 - The hand-off views (`make handoff`, `make handoff-check`) have been written and read back on the tree stage's database only, not on a routed one.
 - The idle power ratio was not measured on R6; R5's 4.37% stands.
