@@ -197,11 +197,11 @@ The block has one supply pair, VDD and VSS, and both pins are straps on M9. Its 
      - 65.8 mA
      - R6
    * - power when idle, of which banks
-     - 14.57 mW, 13.03 mW
-     - R5
+     - 14.61 mW, 13.03 mW
+     - R6
    * - current when idle, at 0.70 V
-     - 20.8 mA
-     - R5
+     - 20.9 mA
+     - R6
    * - static drop inside the block at full load, from the M9 pins
      - 1.60% (11.2 mV)
      - R6

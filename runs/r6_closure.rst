@@ -185,6 +185,12 @@ The ECO stage found, on the flow's own extraction of the finished database, one 
    * - power of the sustained workload (banks)
      - 48.35 mW (13.10 mW)
      - 46.03 mW (13.09 mW)
+   * - power of the idle run (banks)
+     - 14.57 mW (13.03 mW)
+     - 14.61 mW (13.03 mW)
+   * - standard-cell idle over sustained power
+     - 4.37%
+     - 4.80%
    * - static IR drop
      - 1.67% (11.7 mV)
      - 1.60% (11.2 mV)
@@ -209,7 +215,7 @@ The ECO stage found, on the flow's own extraction of the finished database, one 
 
 The flow's last figures beside sign-off's, both on extracted parasitics, were: setup at SS -0.79 ps in the ECO stage's reading of the flow's SPEF against -0.79 ps in sign-off, and hold at FF +4.5 ps against +4.4 ps. At global routing the flow read +10.1 ps of setup (its margin) and +15.0 ps of hold, so extraction took about 11 ps of setup and 10 ps of hold.
 
-``scripts/scan_shift.sh`` passed on all 16 chains of ``6_final.v``, and ``scripts/hold_buffers.tcl`` and ``scripts/utilization.tcl`` (50.06%) ran on the same database. ``scripts/clock_report.tcl`` ran at SS, TT and FF on it with sign-off's extracted parasitics and passed at SS and TT (the FF run had not ended when this was written). Its port registers reach +33.6 ps at SS, so the 10 ps that the report keeps free is met by 0.85 ps only.
+The idle power came from ``signoff run signoff/csu.toml --only power -D stage=6_final -D workload=test=idle -D from=idle_start_ns -D to=idle_end_ns``, and ``scripts/power_ratio.py`` on the two reports gave 4.80%. ``scripts/scan_shift.sh`` passed on all 16 chains of ``6_final.v``, and ``scripts/hold_buffers.tcl`` and ``scripts/utilization.tcl`` (50.06%) ran on the same database. ``scripts/clock_report.tcl`` ran at SS, TT and FF on it with sign-off's extracted parasitics and passed at all three. Its port registers reach +33.6 ps at SS, so the 10 ps that the report keeps free is met by 0.85 ps only.
 
 Worst Paths
 ===========
@@ -236,5 +242,6 @@ Misses and Open Items
 * ``slack``: setup at SS misses by 0.79 ps on one endpoint of 20,030 on ``6_final``. The ECO stage is the fix, and its run had not finished.
 * The ECO stage's incremental routing reruns pin access and a first pass over the whole block, and met DRT-1231 on a pin that the repair did not touch. Its retry, which destroys the wires of the named nets and routes again, has not been seen to run, because the session was killed for lack of memory first. It needs about 29 GB and must run alone.
 * ``make signoff`` from a clean checkout has not been run. The stages of this run were built one by one in the project's build folder, and the full sign-off was run by hand on ``6_final``.
-* The idle power and the power ratio were not measured on this run. R5's 4.37% stands.
-* The banks lead their slice's flops by about 20 to 28 ps at SS, not the planned 50 ps.
+* The banks lead their slice's flops by about 17 to 26 ps at SS, not the planned 50 ps.
+
+``make model`` ran once during this run, outside CI, on the committed models: 8 passed, 0 failed, in 1 min 36 s.

@@ -36,7 +36,7 @@ The table gives each target of the specification against the figure measured in 
 | Routing layers | M1 to M7, M8 and M9 for power | no signal above M7; `routing` passes with no violation | R6 |
 | Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.60% (11.2 mV) | R6 |
 | SLVT share | at most 25% | 0.42% (409 of 98,388 cells) | `make clock-report` on R6 |
-| Standard-cell idle power | at most 15% of full load | 4.37% (1.54 mW over 35.26 mW); not measured on R6 | `make power-idle power-ratio` on R5 |
+| Standard-cell idle power | at most 15% of full load | 4.80% (1.58 mW over 32.94 mW) | idle power run and `scripts/power_ratio.py` on R6 |
 | DRC, LVS | no violation | both pass | R6 |
 | Scan | full scan, 16 chains | 9,394 scan flops in chains of 599 or 600 on `clk` and 407 on `clk_reg`; shift passes on every chain of `6_final.v` | `scripts/scan_shift.sh` on R6 |
 | Equivalence, gate simulation | final netlist equals the synthesized one; bench passes on both | `equiv`, `rtl` and `gatesim` pass | R6 |
@@ -63,7 +63,6 @@ The RTL is frozen at commit 1a61961: `rtl/` has not changed since. The outline w
 - The ECO stage reruns pin access and a first detailed-routing pass over the whole block for a few nets, needs about 29 GB, and met DRT-1231 on an untouched pin. Its retry, which reroutes the named nets, has not been seen to run, and the stage has not yet completed on this block.
 - `make signoff` from a clean checkout, `runs/signoff.csv` renewed by its `--record`, and release 1.0 are still to come.
 - The hand-off views (`make handoff`, `make handoff-check`) have been written and read back on the tree stage's database only, not on a routed one.
-- The idle power ratio was not measured on R6; R5's 4.37% stands.
 - The banks are clocked 20 to 28 ps ahead of their slice's flops at SS, not the planned 50 ps, because a slice's branch below its gate is only two buffer levels deep.
 - 3,582 hold buffers remain after routing, of which 2,860 are on functional paths between gated branches whose means differ by up to 70 ps, and 614 on scan links (run record R6).
 - Surviving mutant: `u_front.u_index.advance` stuck at 1 where it enables the index unit's charge queue. The extra writes happen only while the transform holds the charge and the write pointer stands still, so they store the same value into a free entry, and no port-level test can see them. This rests on reasoning, not on a proof.
