@@ -88,7 +88,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 `.ci/run` calls `make ci`. `build/` holds every generated file and is never committed.
 
-`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` on commit a3598c2 took 19 min 6 s on 20 December 2026, on 15 cores shared with a 12-thread detailed routing run; an earlier one, with the machine less loaded, took 14 min 21 s, against 22 min 7 s for the same steps run one after another.
+`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` on commit 3735d4e took 13 min 29 s on 20 December 2026, on 15 cores shared with an 8-thread ECO run, and one on commit a3598c2 took 19 min 6 s beside a 12-thread detailed routing run, against 22 min 7 s for the same steps run one after another.
 
 ## Documents
 
