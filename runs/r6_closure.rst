@@ -143,7 +143,7 @@ Wire length after detailed routing is 386,988 um, with 883,278 vias (R5: 393,873
 Sign-off
 ========
 
-The ECO stage found, on the flow's own extraction of the finished database, one setup path at -0.79 ps at SS and no slew, capacitance or fanout violation. Its repair added 12 buffers. Its incremental detailed routing stopped on DRT-1231 (a scan enable pin of a slice register without an access point), and the session was then killed by the kernel for lack of memory at 29 GB, because the sign-off, the clock reports and the idle power run were running beside it. The stage was started again alone, so ``7_eco`` was not finished when this record was written. The sign-off was therefore run in full on the ``6_final`` database (``signoff run signoff/csu.toml -D stage=6_final --out build/signoff/final6``, without ``--record``). The verdict was SIGNOFF FAIL with 25 checks passed and four failed: ``slack`` on that one path, ``clocks`` and ``electrical`` only because the rows of ``signoff/pending`` for R5's misses had nothing left under them, and ``record`` because ``runs/signoff.csv`` still holds R5's figures. The following table compares the main figures with R5's.
+The ECO stage found, on the flow's own extraction of the finished database, one setup path at -0.79 ps at SS and no slew, capacitance or fanout violation. Its repair added 12 buffers. Its incremental detailed routing stopped on DRT-1231 (a scan enable pin of a slice register without an access point), and the session was then killed by the kernel for lack of memory at 29 GB, because the sign-off, the clock reports and the idle power run were running beside it. Started again alone, the stage met DRT-1231 on the same pin, destroyed that net's wires and routed again (FLW-0971), and this second route was running when this record was written, so ``7_eco`` was not finished. The sign-off was therefore run in full on the ``6_final`` database (``signoff run signoff/csu.toml -D stage=6_final --out build/signoff/final6``, without ``--record``). The verdict was SIGNOFF FAIL with 25 checks passed and four failed: ``slack`` on that one path, ``clocks`` and ``electrical`` only because the rows of ``signoff/pending`` for R5's misses had nothing left under them, and ``record`` because ``runs/signoff.csv`` still holds R5's figures. The following table compares the main figures with R5's.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,7 @@ Misses and Open Items
 =====================
 
 * ``slack``: setup at SS misses by 0.79 ps on one endpoint of 20,030 on ``6_final``. The ECO stage is the fix, and its run had not finished.
-* The ECO stage's incremental routing reruns pin access and a first pass over the whole block, and met DRT-1231 on a pin that the repair did not touch. Its retry, which destroys the wires of the named nets and routes again, has not been seen to run, because the session was killed for lack of memory first. It needs about 29 GB and must run alone.
+* The ECO stage's incremental routing reruns pin access and a first pass over the whole block, and met DRT-1231 on a pin that the repair did not touch. Its retry destroyed the wires of the named net and started the route again, which takes another pin access and first pass. The stage needs about 29 GB and must run alone.
 * ``make signoff`` from a clean checkout has not been run. The stages of this run were built one by one in the project's build folder, and the full sign-off was run by hand on ``6_final``.
 * The banks lead their slice's flops by about 17 to 26 ps at SS, not the planned 50 ps.
 

@@ -60,7 +60,7 @@ The RTL is frozen at commit 1a61961: `rtl/` has not changed since. The outline w
 ## Open items
 
 - Setup at SS: -0.79 ps on one path from the index unit's charge weight to the charge lane (R6). The launching gate's branch arrives 49 ps after the capturing one's. The ECO stage's repair of it had not finished routing.
-- The ECO stage reruns pin access and a first detailed-routing pass over the whole block for a few nets, needs about 29 GB, and met DRT-1231 on an untouched pin. Its retry, which reroutes the named nets, has not been seen to run, and the stage has not yet completed on this block.
+- The ECO stage reruns pin access and a first detailed-routing pass over the whole block for a few nets, needs about 29 GB, and met DRT-1231 on an untouched pin. Its retry, which reroutes the named nets, ran on the second attempt, and the stage had not completed on this block when the run was recorded.
 - `make signoff` from a clean checkout, `runs/signoff.csv` renewed by its `--record`, and release 1.0 are still to come.
 - The hand-off views (`make handoff`, `make handoff-check`) have been written and read back on the tree stage's database only, not on a routed one.
 - The banks are clocked 20 to 28 ps ahead of their slice's flops at SS, not the planned 50 ps, because a slice's branch below its gate is only two buffer levels deep.
