@@ -106,28 +106,188 @@ read_parasitics $input_spef
 violations ${report}_before.rpt
 set before [figures]
 
+#--------------------------------------------------------------------------
+# Threshold swap
+#--------------------------------------------------------------------------
+
+# A setup miss is first repaired by swapping LVT cells on the failing paths
+# to their SLVT twins. The two cells of a pair have the same size and the
+# same pin shapes (the kit's cell LEFs differ in the threshold implant
+# only), so the swap keeps every place and wire, and the flow's extraction
+# stays valid. Only combinational cells of the data paths are swapped: no
+# register, clock gate or cell on a clock net, so no clock arrival moves.
+# A cell is swapped only where its pins keep at least ECO_HOLD_GUARD of
+# hold slack before and after the swap, and the swap is undone otherwise.
+# Swaps go on, a few paths at a time, until the worst setup slack of every
+# corner reaches ECO_SETUP_MARGIN or no path offers another swap.
+
+proc pin_boxes { master } {
+  set result {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend result [list [$mterm getName] [lsort $boxes]]
+  }
+  return [lsort $result]
+}
+
+# The SLVT twin of an LVT master, or "" where none has the same footprint
+proc slvt_twin { master } {
+  set name [$master getName]
+  if { ![regexp {^(.*)_ASAP7_75t_L$} $name -> base] } {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if { $twin eq "NULL" || [get_lib_cells -quiet */${base}_ASAP7_75t_SL] eq "" } {
+    return ""
+  }
+  if { [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]
+       || [pin_boxes $twin] ne [pin_boxes $master] } {
+    return ""
+  }
+  return $twin
+}
+
+proc worst_setup { } {
+  set worst 1e30
+  foreach corner $::env(CORNERS) {
+    set worst [expr { min($worst, [sta::worst_slack -scene $corner -max]) }]
+  }
+  return $worst
+}
+
+# Least hold slack over the pins of an instance (ps)
+proc hold_slack { instance } {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $instance] {
+    set slack [get_property $pin slack_min]
+    if { [string is double -strict $slack] } {
+      set worst [expr { min($worst, $slack) }]
+    }
+  }
+  return $worst
+}
+
+# Whether an instance may be swapped: combinational, on no clock net
+proc swappable { inst } {
+  set master [$inst getMaster]
+  if { [$master isSequential] || [$master getType] ne "CORE" } {
+    return 0
+  }
+  if { [regexp {^(ICG|DFF|DHL|DLL|SDF|ASYNC|TIE)} [$master getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc vt_swap { margin guard report_file } {
+  set swaps  {}
+  set undone 0
+  set tried  {}
+  set channel [open $report_file w]
+  puts $channel "# Threshold swaps of the ECO stage: instance, from, to, setup slack before (ps)"
+  for { set round 1 } { $round <= 200 } { incr round } {
+    set worst [worst_setup]
+    if { $worst >= $margin } {
+      break
+    }
+    # The worst paths, one per endpoint; their cells not yet tried
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
+                        -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin is_port] } {
+          continue
+        }
+        set instance [get_cells -of_objects $pin]
+        set inst_name [get_full_name $instance]
+        if { [dict exists $tried $inst_name] || [dict exists $candidates $inst_name] } {
+          continue
+        }
+        if { ![swappable [sta::sta_to_db_inst $instance]] } {
+          dict set tried $inst_name 1
+          continue
+        }
+        dict set candidates $inst_name [list $instance [get_property $path_end slack]]
+      }
+    }
+    if { [dict size $candidates] == 0 } {
+      break
+    }
+    set this_round {}
+    dict for {inst_name candidate} $candidates {
+      lassign $candidate instance slack
+      dict set tried $inst_name 1
+      set master [[sta::sta_to_db_inst $instance] getMaster]
+      set twin   [slvt_twin $master]
+      if { $twin eq "" || [hold_slack $instance] < $guard } {
+        continue
+      }
+      replace_cell $instance [lindex [get_lib_cells */[$twin getName]] 0]
+      lappend this_round [list $instance $inst_name [$master getName] [$twin getName] $slack]
+    }
+    # Undo a swap that leaves a pin short of the hold guard
+    foreach swap $this_round {
+      lassign $swap instance inst_name from to slack
+      if { [hold_slack $instance] < $guard } {
+        replace_cell $instance [lindex [get_lib_cells */$from] 0]
+        incr undone
+      } else {
+        lappend swaps [lrange $swap 1 end]
+        puts $channel [format "%s %s %s %.2f" $inst_name $from $to $slack]
+      }
+    }
+  }
+  puts $channel [format "# %d swaps kept, %d undone, worst setup slack %.2f ps" \
+                   [llength $swaps] $undone [worst_setup]]
+  close $channel
+  utl::info FLW 969 [format "ECO: %d cells swapped to SLVT, %d swaps undone for hold, worst setup slack %.2f ps" \
+                       [llength $swaps] $undone [worst_setup]]
+  return [llength $swaps]
+}
+
+# ECO_SWAP=0 leaves the repair to placement and routing alone (eco-fault).
+set swapped 0
+if { $::env(ECO_SWAP) && [worst_setup] < $::env(ECO_SETUP_MARGIN) } {
+  set swapped [vt_swap $::env(ECO_SETUP_MARGIN) \
+                       $::env(ECO_HOLD_GUARD) ${report}_swaps.rpt]
+  violations ${report}_swapped.rpt
+}
+set after_swap [figures]
+
 # Repair runs on what the extraction shows: a negative slack at either
 # corner, or a slew, capacitance or fanout violation. Otherwise the routed
 # database is kept as it is, because repair on an estimate would change
 # cells that meet their limits.
 set needed 0
 foreach corner $::env(CORNERS) {
-  if { [dict get $before "setup slack, $corner"] < 0 || [dict get $before "hold slack, $corner"] < 0 } {
+  if { [dict get $after_swap "setup slack, $corner"] < 0 || [dict get $after_swap "hold slack, $corner"] < 0 } {
     set needed 1
   }
 }
 foreach item {"max slew violations" "max capacitance violations" "max fanout violations"} {
-  if { [dict get $before $item] > 0 } {
+  if { [dict get $after_swap $item] > 0 } {
     set needed 1
   }
 }
-set estimated $before
+set estimated {}
 set added    0
 set resized  0
 set removed  0
 set rerouted 0
 if { !$needed } {
-  utl::info FLW 979 "ECO: no negative slack and no limit violation on the extracted parasitics, nothing to repair"
+  utl::info FLW 979 "ECO: after $swapped threshold swaps no negative slack and no limit violation on the extracted parasitics, nothing to place or route"
 }
 
 if { $needed } {
@@ -360,18 +520,28 @@ set after [figures]
 # Figures
 #--------------------------------------------------------------------------
 
-# Before and after are extracted. The estimate is what repair started from.
-set table [format "%-30s %10s %10s %10s" "$name (ps)" before estimate after]
+# Before, swapped and after are extracted. The estimate is what placement
+# and routing repair started from, n/a where it did not run.
+set table [format "%-30s %10s %10s %10s %10s" "$name (ps)" before swapped estimate after]
 foreach {item value} $before {
-  set columns [list $value [dict get $estimated $item] [dict get $after $item]]
-  if { [string is integer -strict $value] } {
-    append table \n [format "%-30s %10d %10d %10d" $item {*}$columns]
-  } else {
-    append table \n [format "%-30s %10.1f %10.1f %10.1f" $item {*}$columns]
+  set columns [list $value [dict get $after_swap $item]]
+  lappend columns [expr { [dict size $estimated] ? [dict get $estimated $item] : "n/a" }]
+  lappend columns [dict get $after $item]
+  set line [format "%-30s" $item]
+  foreach column $columns {
+    if { ![string is double -strict $column] } {
+      append line [format " %10s" $column]
+    } elseif { [string is integer -strict $value] } {
+      append line [format " %10d" $column]
+    } else {
+      append line [format " %10.1f" $column]
+    }
   }
+  append table \n $line
 }
-append table \n [format "%-30s %10s %10s %10d" "antenna violations" "" "" $antennas]
-append table \n [format "%-30s %10s %10s %10s" "cells added, resized, removed" "" "" "$added, $resized, $removed"]
+append table \n [format "%-30s %10s %10s %10s %10d" "antenna violations" "" "" "" $antennas]
+append table \n [format "%-30s %10s %10d %10s %10s" "cells swapped to SLVT" "" $swapped "" ""]
+append table \n [format "%-30s %10s %10s %10s %10s" "cells added, resized, removed" "" "" "" "$added, $resized, $removed"]
 puts $table
 set channel [open $report.rpt w]
 puts $channel $table

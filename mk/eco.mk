@@ -17,10 +17,20 @@
 ECO_SLEW_MARGIN := 10
 ECO_CAP_MARGIN  := 10
 
+# Threshold swaps go on until the worst setup slack of each corner reaches
+# ECO_SETUP_MARGIN, on cells whose pins keep ECO_HOLD_GUARD of hold slack
+# (ps). The flow's extraction and sign-off's read the same setup slack in
+# run R6, so the margin covers rounding, not a different extraction.
+ECO_SETUP_MARGIN := 3
+ECO_HOLD_GUARD   := 10
+ECO_SWAP         := 1
+
 ECO_INPUTS      := mk/eco.mk flow/eco.tcl flow/clock_route.mk constraints/csu.sdc
 
 ECO_RUN = ECO_SDC=$(CURDIR)/constraints/csu.sdc \
           ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
+          ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) \
+          ECO_SWAP=$(ECO_SWAP) \
           $(ORFS) $(TWO_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 # The flow's GDS merge reads 6_final.def by name. The same script is run on
@@ -55,7 +65,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/final.done
 
 # The stage must fail when detailed routing stops after its first
 # iteration with violations left. It writes 7_eco_fault-failed.odb and
-# leaves the files of the stage alone.
+# leaves the files of the stage alone. Threshold swaps are off, so that a
+# setup miss goes to placement and routing repair; on a database without
+# a miss the run routes nothing and the target fails.
+eco-fault: ECO_SWAP := 0
 eco-fault: $(STAMPS)/final.done
 	@if ECO_NAME=7_eco_fault $(ECO_RUN) RUN_LOG_NAME_STEM=7_eco_fault DETAILED_ROUTE_END_ITERATION=0; then \
 	  echo "eco passed with routing cut short"; exit 1; \
