@@ -4,7 +4,7 @@ Charge Spreader Integration Notes
 
 .. sectnum::
 
-The charge spreader (``csu``) is a flat ASAP7 hard macro of 200.016 x 155.52 um with one supply pair, two clocks from one source, and three interfaces on three edges. It takes atoms from the pair-list block at its west edge, streams the finished charge mesh to the FFT block at its east edge, and is configured over AXI4-Lite at its north edge. The chip carries eight copies, one per simulation replica. These notes give what the chip top level must provide and what it receives. Figures that come from a run name it. R6 is the closure run, whose finished database was judged by the full sign-off, and R5 the first full sign-off run before it.
+The charge spreader (``csu``) is a flat ASAP7 hard macro of 200.016 x 155.52 um with one supply pair, two clocks from one source, and three interfaces on three edges. It takes atoms from the pair-list block at its west edge, streams the finished charge mesh to the FFT block at its east edge, and is configured over AXI4-Lite at its north edge. The chip carries eight copies, one per simulation replica. These notes give what the chip top level must provide and what it receives. Figures that come from a run name it. R7 is the run of release 1.0, whose ``make signoff`` from a fresh clone ended SIGNOFF PASS, and whose database ``7_eco`` the views are written from.
 
 Pins and Neighbours
 ===================
@@ -80,15 +80,15 @@ The block's own trees start at the two pins. The following table gives their ins
    * - ``clk`` mean insertion
      - 278.2 ps
      - 165.9 ps
-     - R6
+     - R7
    * - ``clk`` skew over all registers
      - 73.8 ps
      - 44.6 ps
-     - R6
+     - R7
    * - ``clk_reg`` mean insertion after the mean of ``clk``
      - -4.1 ps
      - +1.9 ps
-     - R6
+     - R7
 
 Resets
 ======
@@ -192,22 +192,22 @@ The block has one supply pair, VDD and VSS, and both pins are straps on M9. Its 
      - Run
    * - power at full load (sustained workload), of which banks
      - 46.03 mW, 13.09 mW
-     - R6
+     - R7
    * - current at full load, at 0.70 V
      - 65.8 mA
-     - R6
+     - R7
    * - power when idle, of which banks
      - 14.61 mW, 13.03 mW
-     - R6
+     - R7
    * - current when idle, at 0.70 V
      - 20.9 mA
-     - R6
+     - R7
    * - static drop inside the block at full load, from the M9 pins
      - 1.60% (11.2 mV)
-     - R6
+     - R7
    * - share of the 3% left for the chip grid up to the M9 pins
      - 1.40% (9.8 mV)
-     - R6
+     - R7
 
 The drops of the block and of the chip grid add, and together they must stay within 3% of the supply on each rail. The chip grid's share is what the block's own drop leaves, so it shrinks if a later run of the block has a larger drop. The bank power in these figures is an estimate (section 8).
 
@@ -229,14 +229,14 @@ The block has full scan, with 16 chains as the following table gives. No chain c
      - ``clk``
      - 599 or 600
      - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - R6
+     - R7
    * - 15
      - ``clk_reg``
      - 407
      - ``scan_in[15]``, ``scan_out[15]``
-     - R6
+     - R7
 
-The chains hold 9,394 flops in all (R6). Each chain is ordered by falling clock arrival, so its order comes from the netlist of the run, not from placement alone. They shift at 100 MHz, with both clocks at 10 ns and their rising edges coincident, and ``scan_en`` at 1. ``scan_en`` switches only between shift and capture and takes the whole period to reach every flop and clock gate. In functional operation ``scan_en`` must be held at 0, ``scan_in`` must be driven to a fixed level, and ``scan_out`` carries the last flop of each chain, which toggles with the function.
+The chains hold 9,394 flops in all (R7). Each chain is ordered by falling clock arrival, so its order comes from the netlist of the run, not from placement alone. They shift at 100 MHz, with both clocks at 10 ns and their rising edges coincident, and ``scan_en`` at 1. ``scan_en`` switches only between shift and capture and takes the whole period to reach every flop and clock gate. In functional operation ``scan_en`` must be held at 0, ``scan_in`` must be driven to a fixed level, and ``scan_out`` carries the last flop of each chain, which toggles with the function.
 
 Views
 =====
@@ -266,11 +266,11 @@ The block is handed over as the views of the following table, all written by ``m
 
 The SDC is ``constraints/csu_integration.sdc`` with the two reference registers of the port budgets named for the database, so that the budgets count from the mean clock arrival as in sign-off. It reads no other file and sets no driving cell. The timing views are written from it with the references left empty, and their setup, hold and clock to output do not depend on the port budgets. The models carry no derate and no uncertainty, so the top applies its own.
 
-The model writer gives each output a single arc, taken from the latest register that reaches it. Several outputs also have an earlier path, because the synchronized reset gates the ready and valid outputs, so the views overstate the early clock to output by up to 153 ps (``s_axil_awready`` at SS in the trial below). For hold at the receiving block, the top must take the block's own early figures of the table below, or time the interface with the netlist and SPEF.
+The model writer gives each output a single arc, taken from the latest register that reaches it. Several outputs also have an earlier path, because the synchronized reset gates the ready and valid outputs, so the views overstate the early clock to output by up to 155 ps (``s_axil_wready`` at SS in the table below). For hold at the receiving block, the top must take the block's own early figures of the table below, or time the interface with the netlist and SPEF.
 
-``make handoff-check`` reads the views back. OpenSTA links each Liberty view into a top that holds one ``csu`` instance and checks its pins against the netlist. OpenROAD reads the abstract and checks its outline, pin edges and layers, supply pins and obstructions. KLayout reads the GDS and checks the top cell, its outline and a label on the right layer over every pin of the abstract. The hand-off SDC is read on the netlist in both modes, with both reference registers found. Then every port is timed at zero outside delay, without uncertainty and derates, on the model and on the block's netlist with its SPEF at the same corner. Setup, hold and clock insertion must agree within 1 ps. The late clock to output must agree within 10 ps, because the writer leaves out part of the wire delay between the last driver and the output pin (up to 8.2 ps in the trial). The early clock to output is reported and not judged, for the reason above. ``make handoff-check-fault`` damages a copy of the views, once with 30 ps more setup on ``mesh_ready`` at SS and once with ``atom_valid`` left out of the abstract, and must see the check fail in the timing step and in the abstract step.
+``make handoff-check`` reads the views back. OpenSTA links each Liberty view into a top that holds one ``csu`` instance and checks its pins against the netlist. OpenROAD reads the abstract and checks its outline, pin edges and layers, supply pins and obstructions. KLayout reads the GDS and checks the top cell, its outline and a label on the right layer over every pin of the abstract. The hand-off SDC is read on the netlist in both modes, with both reference registers found. Then every port is timed at zero outside delay, without uncertainty and derates, on the model and on the block's netlist with its SPEF at the same corner. Setup, hold and clock insertion must agree within 1 ps. The late clock to output must agree within 10 ps, because the writer leaves out part of the wire delay between the last driver and the output pin (up to 7.1 ps, on ``scan_out[15]`` at FF in the table below). The early clock to output is reported and not judged, for the reason above. ``make handoff-check-fault`` damages a copy of the views, once with 30 ps more setup on ``mesh_ready`` at SS and once with ``atom_valid`` left out of the abstract, and must see the check fail in the timing step and in the abstract step.
 
-The following table compares the timing views with the block's own timing, from a trial of the check on the tree database (``4_1_cts``) of the main run after commit 852f967, with placement parasitics in place of the SPEF. Setup and hold are at the pin, clock to output runs from the clock pin to the output pin at 4 fF, and all figures are in ps. Each entry is the worst port of its group at that corner, and the last column is the largest difference over all ports of the group at either corner. The table will be replaced by that of the hand-off of the closure run.
+The following table compares the timing views with the block's own timing, from ``make handoff`` and ``make handoff-check`` on the ECO stage's database (``7_eco``) of run R7, commit c194ecc, with the SPEF of that database. Setup and hold are at the pin, clock to output runs from the clock pin to the output pin at 4 fF, and all figures are in ps. Each entry is the worst port of its group at that corner, and the last column is the largest difference over all ports of the group at either corner. The table is written by ``scripts/handoff_compare.py`` (``build/handoff_check/clean/comparison.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -285,143 +285,143 @@ The following table compares the timing views with the block's own timing, from 
      - Largest difference
    * - ``atom_valid``, ``atom_data``, ``atom_last``
      - setup at the pin
-     - 100.7
-     - 100.7
-     - 59.5
-     - 59.5
+     - 95.2
+     - 95.2
+     - 56.9
+     - 56.9
      - 0.00
    * - ``atom_valid``, ``atom_data``, ``atom_last``
      - hold at the pin
-     - 199.5
-     - 199.5
-     - 126.2
-     - 126.2
+     - 191.0
+     - 191.0
+     - 123.9
+     - 123.9
      - 0.00
    * - ``atom_ready``
      - clock to output, late
-     - 554.8
-     - 558.7
-     - 316.6
-     - 321.5
-     - 4.84
+     - 519.1
+     - 521.0
+     - 296.3
+     - 298.7
+     - 2.45
    * - ``atom_ready``
      - clock to output, early
-     - 539.6
-     - 466.9
-     - 308.1
-     - 278.3
-     - 72.77
+     - 515.6
+     - 438.0
+     - 291.8
+     - 257.8
+     - 77.51
    * - ``mesh_valid``, ``mesh_data``, ``mesh_last``
      - clock to output, late
-     - 564.0
-     - 570.4
-     - 329.0
-     - 336.9
-     - 7.83
+     - 531.1
+     - 534.3
+     - 304.4
+     - 308.5
+     - 4.14
    * - ``mesh_valid``, ``mesh_data``, ``mesh_last``
      - clock to output, early
-     - 387.7
-     - 370.7
-     - 230.1
-     - 221.3
-     - 64.97
+     - 359.8
+     - 343.4
+     - 213.1
+     - 204.3
+     - 75.70
    * - ``mesh_ready``
      - setup at the pin
-     - 141.1
-     - 141.1
-     - 79.1
-     - 79.1
+     - 128.7
+     - 128.7
+     - 65.1
+     - 65.1
      - 0.00
    * - ``mesh_ready``
      - hold at the pin
-     - 210.4
-     - 210.4
-     - 122.4
-     - 122.4
+     - 191.8
+     - 191.8
+     - 117.5
+     - 117.5
      - 0.00
    * - AXI4-Lite inputs
      - setup at the pin
-     - -93.0
-     - -93.0
-     - -69.0
-     - -69.0
+     - -63.8
+     - -63.8
+     - -50.3
+     - -50.3
      - 0.00
    * - AXI4-Lite inputs
      - hold at the pin
-     - 214.6
-     - 214.6
-     - 139.1
-     - 139.1
+     - 177.7
+     - 177.7
+     - 119.6
+     - 119.6
      - 0.00
    * - AXI4-Lite outputs
      - clock to output, late
-     - 583.7
-     - 583.9
-     - 331.0
-     - 331.2
-     - 0.92
+     - 559.7
+     - 560.1
+     - 315.4
+     - 315.7
+     - 0.69
    * - AXI4-Lite outputs
      - clock to output, early
-     - 414.5
-     - 400.3
-     - 243.2
-     - 236.5
-     - 152.64
+     - 384.9
+     - 371.2
+     - 224.9
+     - 218.1
+     - 155.47
    * - ``scan_in``
      - setup at the pin
-     - -116.9
-     - -116.9
-     - -76.4
-     - -76.4
+     - -97.3
+     - -97.3
+     - -48.3
+     - -48.3
      - 0.00
    * - ``scan_in``
      - hold at the pin
-     - 226.9
-     - 226.9
-     - 126.9
-     - 126.9
+     - 206.5
+     - 206.5
+     - 124.7
+     - 124.7
      - 0.00
    * - ``scan_out``
      - clock to output, late
-     - 511.8
-     - 519.2
-     - 309.6
-     - 317.8
-     - 8.17
+     - 533.2
+     - 534.2
+     - 312.5
+     - 313.2
+     - 7.08
    * - ``scan_out``
      - clock to output, early
-     - 413.8
-     - 397.8
-     - 242.1
-     - 233.2
-     - 20.97
+     - 379.5
+     - 365.7
+     - 218.7
+     - 212.0
+     - 21.80
    * - ``clk`` pin
      - insertion early
-     - 230.6
-     - 230.6
-     - 134.3
-     - 134.3
+     - 213.5
+     - 213.5
+     - 124.6
+     - 124.6
      - 0.00
    * - ``clk`` pin
      - insertion late
-     - 323.6
-     - 323.6
-     - 192.5
-     - 192.5
+     - 302.9
+     - 302.9
+     - 182.7
+     - 182.7
      - 0.00
    * - ``clk_reg`` pin
      - insertion early
-     - 285.2
-     - 285.2
-     - 175.7
-     - 175.7
+     - 254.0
+     - 254.0
+     - 156.0
+     - 156.0
      - 0.00
    * - ``clk_reg`` pin
      - insertion late
-     - 319.0
-     - 318.9
-     - 195.6
-     - 195.6
+     - 292.9
+     - 292.9
+     - 179.9
+     - 179.9
      - 0.00
 
 Memory Estimates
@@ -440,10 +440,10 @@ The block and its views are rebuilt from a clean checkout with the following com
 
    * - Command
      - Result
-   * - ``make final``
-     - synthesis through routing, fill, GDS and the ECO stage (``7_eco.odb``, ``7_eco.gds``)
-   * - ``make signoff-full``
-     - every sign-off check on the final database
+   * - ``make signoff``
+     - synthesis through routing, fill, GDS and the ECO stage (``7_eco.odb``, ``7_eco.gds``), then every sign-off check on that database and the project's own scripts, with one summary. Release 1.0 is the commit on which this ran from a fresh clone (run R7, about 3 hours on 15 cores and 31 GB at most, in detailed routing).
+   * - ``make final``, ``make signoff-full``
+     - the same in two steps: the build alone, then the sign-off checks alone
    * - ``make handoff HANDOFF_RUN=name``
      - the views and their manifest in ``build/handoff``, from the ECO stage's database unless ``HANDOFF_STAGE`` names another stage
    * - ``make handoff-check``

@@ -7,7 +7,7 @@ Charge Spreader Runs
 Table of Runs
 =============
 
-Every flow run that decided something is listed below, with the stage it reached. Timing is at the SS corner with 5% derates and 27 ps of setup uncertainty, on ideal clocks and placement parasitics up to detailed placement, and on the built trees from the clock tree stage on (hold at FF). R5 gives sign-off's figures on extracted parasitics, with hold at its worst corner (FF). Mode ``flow`` leaves ``scan_en`` free, so it also times the shift paths at 889 ps.
+Every flow run that decided something is listed below, with the stage it reached. Timing is at the SS corner with 5% derates and 27 ps of setup uncertainty, on ideal clocks and placement parasitics up to detailed placement, and on the built trees from the clock tree stage on (hold at FF). R5, R6 and R7 give sign-off's figures on extracted parasitics, with hold at its worst corner (FF). Mode ``flow`` leaves ``scan_en`` free, so it also times the shift paths at 889 ps.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +104,15 @@ Every flow run that decided something is listed below, with the stage it reached
      - +4.4
      - 98,388
      - 12,426
+   * - R7
+     - c194ecc
+     - ECO stage, sign-off
+     - func
+     - +30.2
+     - 0
+     - +4.4
+     - 98,388
+     - 12,426
 
 Cells are synthesized cells at global placement and placed cells (taps excluded) after detailed placement and later stages. R2 was an intermediate netlist whose counts were not kept.
 
@@ -116,4 +125,5 @@ The records of the runs are:
 * ``r3_placed_timing.rst``: the pipelined front end and the delay-mapped netlist at 889 ps, with the density map and the layout picture.
 * ``r4_clock_tree.rst``: the clock tree's buffers, the banks' clocks, the balance of ``clk_reg`` and the hold repair of the scan links.
 * ``r5_first_signoff.rst``: routing and the first full sign-off run, with the layout picture and its misses. Its figures are in ``signoff.csv``.
-* ``r6_closure.rst``: the closure run, with clock gates on one level, the planned ``scan_en`` tree, chains ordered by clock arrival, the tree, routing and the full sign-off of the finished database. ``signoff.csv`` still holds R5's figures.
+* ``r6_closure.rst``: the closure run, with clock gates on one level, the planned ``scan_en`` tree, chains ordered by clock arrival, the tree, routing and the full sign-off of the finished database.
+* ``r7_release.rst``: the run of release 1.0: ``make signoff`` from a fresh clone, the ECO stage's threshold swaps, SIGNOFF PASS, the hand-off views and their read-back. ``signoff.csv`` holds its figures.

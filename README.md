@@ -4,46 +4,46 @@ The charge spreader spreads point charges onto the periodic 3-D charge mesh of o
 
 <img src="runs/images/routed_layout.png" alt="Routed design" width="360">
 
-The picture is the routed design of run R6 (commit de5b05d), with the fill cells in grey. The banks stand in facing pairs along the north and south edges, the front end fills the west, and the lanes, slices and readout fill the centre band.
+The picture is the routed design of release 1.0 (run R7, commit c194ecc), with the fill cells in grey. The banks stand in facing pairs along the north and south edges, the front end fills the west, and the lanes, slices and readout fill the centre band.
 
 ## Status
 
-**Status: not signed off.** Run R6 rebuilt the block from synthesis with the closure changes and judged the finished database (`6_final`) with every check of `signoff run signoff/csu.toml`. It ended SIGNOFF FAIL with 25 checks passed: setup at SS misses by 0.79 ps on one endpoint of 20,030, and `clocks`, `electrical` and `record` failed only because `signoff/pending` still held R5's rows and `runs/signoff.csv` R5's figures. The three misses of R5 (port-register skew, clock pin slew and slew on the `scan_en` tree) pass. The ECO stage, which repairs the setup path with 12 buffers, stopped in its incremental routing on DRT-1231 and was then killed for lack of memory, because sign-off ran beside it; it had not finished again when the run was recorded. Its database `7_eco`, which `signoff/csu.toml` names, has therefore not been signed off, and `make signoff` has not yet run in one piece. Every open item stands in `signoff/pending` or below.
-
-Release 1.0 is not declared. It needs `make signoff` run once from a clean clone on the release commit, then `make handoff` and `signoff run signoff/csu.toml --release`, and that has not been done.
+**Release 1.0 is commit e439f67. Status: signed off (SIGNOFF PASS).** The release holds the sources and flow of commit c194ecc, on which `make signoff` ran once from a fresh clone with an empty build folder (run R7, runs/r7_release.rst), and the `runs/signoff.csv` that this run recorded. The run built the block from the sources to the ECO stage's GDS and ended `SIGNOFF PASS csu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every project script passing (`signoff: 9 passed, 0 failed`). On the release commit, `signoff run signoff/csu.toml --release` then ended `SIGNOFF PASS csu: 29 passed` with the release bars, and `make handoff`, `make handoff-check` and `make handoff-check-fault` built the views into `build/handoff/` and read them back as the top level reads them. `signoff/pending` is empty and has been removed. The open items below are weaknesses and estimates that no limit fails.
 
 The block is flat, with no hardened partition, so flat timing across a hierarchy does not apply to it: sign-off times the whole layout at once.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured in run R6 (runs/r6_closure.rst, commit de5b05d, figures in runs/signoff.csv), unless another run is named.
+The table gives each target of the specification against the figure measured in run R7 (runs/r7_release.rst, `make signoff` on commit c194ecc, figures in runs/signoff.csv), unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 889 ps | setup slack -0.79 ps in mode func at SS on 1 of 20,030 endpoints: **missed** (+155.9 ps at TT, +216.7 ps at FF, +275.0 ps in mode shift at SS) | R6 |
-| Hold | met at every corner | +4.4 ps at FF, +7.3 ps at SS, +6.4 ps at TT | R6 |
-| Register clock | 1778 ps, 2:1 with `clk` | timed as a generated clock in the same run; met | R6 |
-| Atom, mesh, AXI port budgets | 400, 355, 890 ps | `sdc` and `constrained` pass, and no port path misses | R6 |
-| Port-register skew | 5% of the period (44.45 ps) | 33.6 ps | R6 |
-| Clock pin slew at TT | 60 ps | met (`clocks`) | R6 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met (`electrical`) | R6 |
-| Grid updates per cycle | 4 to 8 | 4 (LANES = 4) | R6, bench `test=workload` |
-| Update slots per atom | at most 64 | 16 cycles x 4 = 64 | R6 |
-| Readout rate | at most 1.0 cycle per 256-bit beat | 1.0 | R6 |
-| Size | the size measured at LANES = 4 (specification, section Size), ceiling 100,000 | 92,961 synthesized; 98,388 placed, of which 3,582 hold buffers | R6 |
-| Outline | die_area_um2 31,106 to 31,107, 1.3:1 | die 200.016 x 155.52 um, 31,106.5 um2 | R6 |
-| Starting utilization | 47% | 47.2% with taps; 50.1% after routing | `make utilization-floorplan`, R6 |
-| Routing layers | M1 to M7, M8 and M9 for power | no signal above M7; `routing` passes with no violation | R6 |
-| Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.60% (11.2 mV) | R6 |
-| SLVT share | at most 25% | 0.42% (409 of 98,388 cells) | `make clock-report` on R6 |
-| Standard-cell idle power | at most 15% of full load | 4.80% (1.58 mW over 32.94 mW) | idle power run and `scripts/power_ratio.py` on R6 |
-| DRC, LVS | no violation | both pass | R6 |
-| Scan | full scan, 16 chains | 9,394 scan flops in chains of 599 or 600 on `clk` and 407 on `clk_reg`; shift passes on every chain of `6_final.v` | `scripts/scan_shift.sh` on R6 |
-| Equivalence, gate simulation | final netlist equals the synthesized one; bench passes on both | `equiv`, `rtl` and `gatesim` pass | R6 |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | R6 |
-| Mutants | 85% of all, 70% of control | 30 of 30, 19 of 20 | R6 |
+| Core clock at SS | 889 ps | setup slack +30.2 ps in mode func at SS (+155.9 ps at TT, +216.7 ps at FF, +275.0 ps in mode shift at SS) | R7 |
+| Hold | met at every corner | +4.4 ps at FF, +7.3 ps at SS, +6.4 ps at TT | R7 |
+| Register clock | 1778 ps, 2:1 with `clk` | timed as a generated clock in the same run; met | R7 |
+| Atom, mesh, AXI port budgets | 400, 355, 890 ps | `sdc` and `constrained` pass, and no port path misses | R7 |
+| Port-register skew | 5% of the period (44.45 ps) | 33.6 ps at SS, 25.7 ps at TT, 22.2 ps at FF | R7 |
+| Clock pin slew at TT | 60 ps | 38.7 ps | R7 |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met (`electrical`); worst slew 284 ps at FF against 320 ps | R7 |
+| Grid updates per cycle | 4 to 8 | 4 (LANES = 4) | R7, bench `test=workload` |
+| Update slots per atom | at most 64 | 16 cycles x 4 = 64 | R7 |
+| Readout rate | at most 1.0 cycle per 256-bit beat | 1.0 | R7 |
+| Size | the size measured at LANES = 4 (specification, section Size), ceiling 100,000 | 92,961 synthesized; 98,388 placed, of which 3,582 hold buffers | R7 |
+| Outline | die_area_um2 31,106 to 31,107, 1.3:1 | die 200.016 x 155.52 um, 31,106.5 um2 | R7 |
+| Starting utilization | 47% | 47.25% with taps; 50.06% after routing | `make utilization-floorplan`, `utilization-final` in R7 |
+| Routing layers | M1 to M7, M8 and M9 for power | no signal above M7; `routing` passes with no violation | R7 |
+| Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.60% (11.2 mV) on VSS, 1.32% on VDD | R7 |
+| SLVT share | at most 25% | 0.45% (443 of 98,388 cells) | `make clock-report` in R7 |
+| Standard-cell idle power | at most 15% of full load | 4.80% (1.58 mW over 32.94 mW) | `make power-idle power-ratio` in R7 |
+| DRC, LVS | no violation | both pass | R7 |
+| Scan | full scan, 16 chains | 9,394 scan flops in chains of 599 or 600 on `clk` and 407 on `clk_reg`; shift passes on every chain of `7_eco.v` | `make scan-shift` in R7 |
+| Equivalence, gate simulation | final netlist equals the synthesized one; bench passes on both | `equiv`, `rtl` and `gatesim` pass | R7 |
+| Coverage | 90% of lines and branches | 99.8% of lines (818 of 820) and 99.7% of branches (383 of 384) | R7 |
+| Mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 caught | R7 |
 
 Macro power is the 1.5 mW per bank that the requirements count, plus the leakage of the kit's placeholder view, so power and IR drop are estimates. Every SRAM timing figure rests on the kit's typical-only model with a 10% derate.
+
+The worst setup path at SS runs from the index unit's `charge_weight[15]` into the charge lane's `piece[95]` (+30.2 ps), and the worst hold path at FF from `scan_in[0]` to the first flop of chain 0 (+4.4 ps); runs/r7_release.rst quotes them.
 
 ## RTL freeze and outline
 
@@ -59,12 +59,14 @@ The RTL is frozen at commit 1a61961: `rtl/` has not changed since. The outline w
 
 ## Open items
 
-- Setup at SS: -0.79 ps on one path from the index unit's charge weight to the charge lane (R6). The launching gate's branch arrives 49 ps after the capturing one's. The ECO stage's repair of it had not finished routing.
-- The ECO stage reruns pin access and a first detailed-routing pass over the whole block for a few nets, needs about 29 GB, and met DRT-1231 on an untouched pin. Its retry, which reroutes the named nets, ran on the second attempt, and the stage had not completed on this block when the run was recorded.
-- `make signoff` from a clean checkout, `runs/signoff.csv` renewed by its `--record`, and release 1.0 are still to come.
-- The hand-off views (`make handoff`, `make handoff-check`) have been written and read back on the tree stage's database only, not on a routed one.
-- The banks are clocked 20 to 28 ps ahead of their slice's flops at SS, not the planned 50 ps, because a slice's branch below its gate is only two buffer levels deep.
-- 3,582 hold buffers remain after routing, of which 2,860 are on functional paths between gated branches whose means differ by up to 70 ps, and 614 on scan links (run record R6).
+None of these fails a limit; each is a weakness or an estimate that integration should know.
+
+- The banks are clocked 17 to 26 ps ahead of their slice's flops at SS, not the planned 50 ps, because a slice's branch below its gate is only two buffer levels deep (R7 clock report).
+- 3,582 hold buffers remain after routing, of which 2,860 are on functional paths between gated branches whose means differ by up to 70 ps, and 614 on scan links (R7, `make hold-buffers`).
+- The port registers reach +33.6 ps at SS against the 34.45 ps that the clock report allows (the 44.45 ps window less the 10 ps it keeps free), so that margin is met by 0.85 ps only (R7).
+- The Liberty views give each output a single clock-to-output arc, so the early figure is overstated by up to 155 ps (`s_axil_wready` at SS, R7 hand-off check). The integration notes tell the top to use the block's own early figures. The views carry no derate and no uncertainty.
+- The ECO stage closed R6's setup miss by swapping 34 cells to SLVT, with no new wire. Its placement and routing repair did not run in R7, and on R6's database its incremental detailed routing needed about 29 GB and met DRT-1231 on an untouched pin before its retry.
+- The flow's own IR analysis (4.36% on VDD at SS, R7 finish stage) and sign-off's (1.32% on VDD, 1.60% on VSS) differ by about a factor of three; the difference was not traced, and the limit is judged on sign-off's figure.
 - Surviving mutant: `u_front.u_index.advance` stuck at 1 where it enables the index unit's charge queue. The extra writes happen only while the transform holds the charge and the write pointer stands still, so they store the same value into a free entry, and no port-level test can see them. This rests on reasoning, not on a proof.
 
 ## Tools
@@ -88,7 +90,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 `.ci/run` calls `make ci`. `build/` holds every generated file and is never committed.
 
-`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` on commit 3735d4e took 13 min 29 s on 20 December 2026, on 15 cores shared with an 8-thread ECO run, and one on commit a3598c2 took 19 min 6 s beside a 12-thread detailed routing run, against 22 min 7 s for the same steps run one after another.
+`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit c194ecc took 16 min 10 s on 20 December 2026, on 15 cores shared with the finish and ECO stages of the release run; one on commit a3598c2 took 19 min 6 s beside a 12-thread detailed routing run, against 22 min 7 s for the same steps run one after another.
 
 ## Documents
 
