@@ -8,7 +8,7 @@ The picture is the routed design of release 1.0 (run R7, commit c194ecc), with t
 
 ## Status
 
-**Release 1.0 is commit e439f67. Status: signed off (SIGNOFF PASS).** The release holds the sources and flow of commit c194ecc, on which `make signoff` ran once from a fresh clone with an empty build folder (run R7, runs/r7_release.rst), and the `runs/signoff.csv` that this run recorded. The run built the block from the sources to the ECO stage's GDS and ended `SIGNOFF PASS csu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every project script passing (`signoff: 9 passed, 0 failed`). On the release commit, `signoff run signoff/csu.toml --release` then ended `SIGNOFF PASS csu: 29 passed` with the release bars, and `make handoff`, `make handoff-check` and `make handoff-check-fault` built the views into `build/handoff/` and read them back as the top level reads them. `signoff/pending` is empty and has been removed. The open items below are weaknesses and estimates that no limit fails.
+**Release 1.0 is commit e439f67. Status: signed off (SIGNOFF PASS).** The release holds the sources and flow of commit c194ecc, on which `make signoff` ran once from a fresh clone with an empty build folder (run R7, runs/r7_release.rst), and the `runs/signoff.csv` that this run recorded. The run built the block from the sources to the ECO stage's GDS and ended `SIGNOFF PASS csu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every project script passing (`signoff: 9 passed, 0 failed`). On the release commit, `signoff run signoff/csu.toml --release` then ended `SIGNOFF PASS csu: 29 passed` with the release bars, and `make handoff`, `make handoff-check` and `make handoff-check-fault` built the views into `build/handoff/` and read them back as the top level reads them. `make model` ran once on c194ecc (8 passed, 0 failed). `signoff/pending` is empty and has been removed. The open items below are weaknesses and estimates that no limit fails.
 
 The block is flat, with no hardened partition, so flat timing across a hierarchy does not apply to it: sign-off times the whole layout at once.
 
@@ -90,7 +90,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 `.ci/run` calls `make ci`. `build/` holds every generated file and is never committed.
 
-`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit c194ecc took 16 min 10 s on 20 December 2026, on 15 cores shared with the finish and ECO stages of the release run; one on commit a3598c2 took 19 min 6 s beside a 12-thread detailed routing run, against 22 min 7 s for the same steps run one after another.
+`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit c194ecc took 16 min 10 s on 20 December 2026, on 15 cores shared with the finish and ECO stages of the release run, and one on commit dac713e took 16 min 45 s beside an 8-thread ECO routing run; one on commit a3598c2 took 19 min 6 s beside a 12-thread detailed routing run, against 22 min 7 s for the same steps run one after another.
 
 ## Documents
 
