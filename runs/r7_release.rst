@@ -42,7 +42,7 @@ The ECO stage now first swaps LVT cells of the failing paths to their SLVT twins
   cells swapped to SLVT                             34                      
   cells added, resized, removed                                      0, 0, 0
 
-The 34 swapped cells lie on the two worst paths, both from ``charge_weight[15]`` into the charge lane (``7_eco_swaps.rpt``). After the two rounds the worst setup slack was +30.2 ps, on a third path from the same register (into ``piece[95]``); whether that path shares swapped cells was not looked at. Hold did not move. ``make eco`` took 9 min 10 s on eight threads, GDS included, where R6's stage with its incremental route had not finished when that run was recorded. Its placement and routing path (buffers, legalization among locked cells, incremental global and detailed routing, antenna repair and fill) did not run in R7, and ``make eco-fault``, which turns the swaps off to reach it, was not run either.
+The 34 swapped cells lie on the two worst paths, both from ``charge_weight[15]`` into the charge lane (``7_eco_swaps.rpt``). After the two rounds the worst setup slack was +30.2 ps, on a third path from the same register (into ``piece[95]``); whether that path shares swapped cells was not looked at. Hold did not move. ``make eco`` took 9 min 10 s on eight threads, GDS included, where R6's stage with its incremental route had not finished when that run was recorded. Its placement and routing path (buffers, legalization among locked cells, incremental global and detailed routing, antenna repair and fill) did not run in the release build. ``make eco-fault``, which turns the swaps off and stops detailed routing after its first iteration, ran afterwards in clone B on the same ``6_final`` (74 min, about 33.5 GB at most): the repair added 12 buffers (23 nets to route), detailed routing stopped on DRT-1231 at a scan enable pin (``u_slice[4].u_acc_slice/read_data[17]``), the stage destroyed that net's wires and routed again (FLW-0971), and the first iteration left 630 violations, on which the stage failed with FLW-0973, as the fault case must.
 
 The flow's own last figures beside sign-off's, both on extracted parasitics of ``7_eco``:
 
@@ -222,7 +222,7 @@ The worst hold path at FF is the port link from ``scan_in[0]`` to the first flop
 Not Run, Misses and Open Items
 ==============================
 
-* The ECO stage's placement and routing repair did not run in R7, because the swaps left no miss, and ``make eco-fault`` was not run on this database. That path was last exercised in R6, where its incremental routing met DRT-1231 and needed about 29 GB.
+* The ECO stage's placement and routing repair did not run in the release build, because the swaps left no miss. ``make eco-fault`` took that path through repair, the DRT-1231 retry and one routing iteration, and failed on the 630 violations left, as it must; a full incremental route to zero violations on this block has not been seen, and the path needs about 33.5 GB and over an hour.
 * The threshold swaps take every cell of a failing path in one round (34 cells for two paths), where fewer would have met the 3 ps margin.
 * The banks lead their slice's flops by 17.2 to 25.9 ps at SS, not the planned 50 ps.
 * 3,582 hold buffers remain, 2,860 of them on functional paths between gated branches.

@@ -65,7 +65,7 @@ None of these fails a limit; each is a weakness or an estimate that integration 
 - 3,582 hold buffers remain after routing, of which 2,860 are on functional paths between gated branches whose means differ by up to 70 ps, and 614 on scan links (R7, `make hold-buffers`).
 - The port registers reach +33.6 ps at SS against the 34.45 ps that the clock report allows (the 44.45 ps window less the 10 ps it keeps free), so that margin is met by 0.85 ps only (R7).
 - The Liberty views give each output a single clock-to-output arc, so the early figure is overstated by up to 155 ps (`s_axil_wready` at SS, R7 hand-off check). The integration notes tell the top to use the block's own early figures. The views carry no derate and no uncertainty.
-- The ECO stage closed R6's setup miss by swapping 34 cells to SLVT, with no new wire. Its placement and routing repair did not run in R7, and on R6's database its incremental detailed routing needed about 29 GB and met DRT-1231 on an untouched pin before its retry.
+- The ECO stage closed R6's setup miss by swapping 34 cells to SLVT, with no new wire. Its placement and routing repair did not run in the release build. `make eco-fault` (swaps off, routing cut after one iteration) took that path through 12 buffers, a DRT-1231 retry and one routing iteration in 74 min and about 33.5 GB, and failed on 630 violations as it must (R7); a full incremental route to zero violations has not been seen on this block.
 - The flow's own IR analysis (4.36% on VDD at SS, R7 finish stage) and sign-off's (1.32% on VDD, 1.60% on VSS) differ by about a factor of three; the difference was not traced, and the limit is judged on sign-off's figure.
 - Surviving mutant: `u_front.u_index.advance` stuck at 1 where it enables the index unit's charge queue. The extra writes happen only while the transform holds the charge and the write pointer stands still, so they store the same value into a free entry, and no port-level test can see them. This rests on reasoning, not on a proof.
 
