@@ -6,7 +6,7 @@
 # placement, and the four placed checks start together once it is built.
 # Each step keeps the thread count that its own target pins.
 
-CI_SOURCE_STEPS := model-test power-ratio-test four-state signoff-function
+CI_SOURCE_STEPS := model-test power-ratio-test power-split-fault four-state signoff-function
 CI_PLACED_STEPS := ci-place check-floorplan-fault utilization-floorplan scan-shift-placed
 CI_STEPS        := $(CI_SOURCE_STEPS) place-gp $(CI_PLACED_STEPS)
 CI_LOGS         := build/ci
