@@ -253,8 +253,10 @@ The block is handed over as the views of the following table, all written by ``m
      - layout with top cell ``csu``, the standard cells included. The banks are empty cells, which the chip fills from the kit.
    * - ``csu.lef``
      - abstract: outline, signal pins on their edges and layers, VDD and VSS on the M9 straps, obstructions over the whole block on M1 to M8
-   * - ``csu_ss.lib``, ``csu_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each written in a session with only its own corner loaded, with clock pin insertion, setup and hold at the inputs, clock to output, leakage and area
+   * - ``csu_ss_late.lib``, ``csu_ff_late.lib``
+     - late timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), for max delays, with clock pin insertion, setup and hold at the inputs, the latest clock to output, leakage and area
+   * - ``csu_ss_early.lib``, ``csu_ff_early.lib``
+     - early timing models at the same corners, for min delays, equal to the late ones except for the earliest clock to output
    * - ``csu.v``
      - final netlist, flat, with the eight banks as instances of ``fakeregfile_128x64`` that it does not define
    * - ``csu_nominal.spef``
@@ -266,11 +268,114 @@ The block is handed over as the views of the following table, all written by ``m
 
 The SDC is ``constraints/csu_integration.sdc`` with the two reference registers of the port budgets named for the database, so that the budgets count from the mean clock arrival as in sign-off. It reads no other file and sets no driving cell. The timing views are written from it with the references left empty, and their setup, hold and clock to output do not depend on the port budgets. The models carry no derate and no uncertainty, so the top applies its own.
 
-The model writer gives each output a single arc, taken from the latest register that reaches it. Several outputs also have an earlier path, because the synchronized reset gates the ready and valid outputs, so the views overstate the early clock to output by up to 155 ps (``s_axil_wready`` at SS in the table below). For hold at the receiving block, the top must take the block's own early figures of the table below, or time the interface with the netlist and SPEF.
+Early and Late Views
+--------------------
 
-``make handoff-check`` reads the views back. OpenSTA links each Liberty view into a top that holds one ``csu`` instance and checks its pins against the netlist. OpenROAD reads the abstract and checks its outline, pin edges and layers, supply pins and obstructions. KLayout reads the GDS and checks the top cell, its outline and a label on the right layer over every pin of the abstract. The hand-off SDC is read on the netlist in both modes, with both reference registers found. Then every port is timed at zero outside delay, without uncertainty and derates, on the model and on the block's netlist with its SPEF at the same corner. Setup, hold and clock insertion must agree within 1 ps. The late clock to output must agree within 10 ps, because the writer leaves out part of the wire delay between the last driver and the output pin (up to 7.1 ps, on ``scan_out[15]`` at FF in the table below). The early clock to output is reported and not judged, for the reason above. ``make handoff-check-fault`` damages a copy of the views, once with 30 ps more setup on ``mesh_ready`` at SS and once with ``atom_valid`` left out of the abstract, and must see the check fail in the timing step and in the abstract step.
+Each corner has a late and an early view of one cell ``csu``, in libraries named after their files (``csu_ss_late`` and ``csu_ss_early``, for example). The two have the same pins and arcs, and differ only in the values of the clock-to-output tables. The top must read both views of a corner, the late one for max delays and the early one for min delays, as the following table gives. In OpenSTA that is ``read_liberty -max csu_ss_late.lib`` and ``read_liberty -min csu_ss_early.lib`` before the netlist is linked. Other timers take them as the max and min library of one corner. Neither view may be used alone for both checks, because the late and early clock to output of one output differ by up to 159.6 ps (``s_axil_wready`` rising at SS).
 
-The following table compares the timing views with the block's own timing, from ``make handoff`` and ``make handoff-check`` on the ECO stage's database (``7_eco``) of run R7, commit c194ecc, with the SPEF of that database. Setup and hold are at the pin, clock to output runs from the clock pin to the output pin at 4 fF, and all figures are in ps. Each entry is the worst port of its group at that corner, and the last column is the largest difference over all ports of the group at either corner. The table is written by ``scripts/handoff_compare.py`` (``build/handoff_check/clean/comparison.rst``).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Check at the top
+     - View
+     - Arcs that it uses
+   * - setup into an input of the block
+     - late
+     - ``setup_rising`` at the pin
+   * - hold into an input of the block
+     - early
+     - ``hold_rising`` at the pin
+   * - setup from an output of the block
+     - late
+     - ``rising_edge``, the latest arrival and slew at the pin
+   * - hold from an output of the block
+     - early
+     - ``rising_edge``, the earliest arrival and slew at the pin
+   * - clock tree balancing
+     - either
+     - ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and ``clk_reg``
+
+OpenROAD's model writer gives each output a single arc, taken from the latest register that reaches it, and leaves out part of the wire delay from the last driver to the pin. Several outputs have a much earlier path as well, because the synchronized reset gates the ready and valid outputs through one gate. ``make handoff`` therefore keeps the writer's pins, input arcs and clock insertion, and replaces every clock-to-output table by the block's own timing. For each entry of a table's load index (1.44 to 92.16 fF, or 5.76 to 368.64 fF where the last driver is large), the load is set on every output, the output nets are read again from the SPEF, and the arrival and slew at the output pin are taken, the latest for the late view and the earliest for the early view. The tables thus include the block's own output net, so the output pins of both views carry no capacitance and the index is the top's load alone. Every view is written in a session with only its own corner loaded.
+
+The following table gives the early clock to output of the outputs that the reset gates, at 4 fF, in the single-arc views of release 1.0, in the early views and in the block itself. The figures are in ps and come from R7's database (``7_eco``, commit c194ecc) with the SPEF extracted from it. Every other output was optimistic in the single-arc views too, by up to 21.8 ps at SS (``scan_out[8]``), since its single arc is its latest path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Output
+     - SS, single arc
+     - SS, early view
+     - SS, block
+     - FF, single arc
+     - FF, early view
+     - FF, block
+   * - ``s_axil_wready``
+     - 543.0
+     - 387.5
+     - 387.6
+     - 309.0
+     - 226.8
+     - 226.8
+   * - ``s_axil_awready``
+     - 534.1
+     - 389.2
+     - 389.3
+     - 302.2
+     - 227.6
+     - 227.6
+   * - ``s_axil_arready``
+     - 536.0
+     - 391.9
+     - 391.9
+     - 303.4
+     - 228.8
+     - 228.8
+   * - ``s_axil_bvalid``
+     - 456.2
+     - 382.6
+     - 382.6
+     - 264.2
+     - 222.6
+     - 222.6
+   * - ``s_axil_rvalid``
+     - 457.2
+     - 391.1
+     - 391.1
+     - 264.1
+     - 226.2
+     - 226.2
+   * - ``atom_ready``
+     - 515.6
+     - 438.0
+     - 438.0
+     - 291.8
+     - 257.8
+     - 257.8
+   * - ``mesh_valid``
+     - 526.0
+     - 450.2
+     - 450.3
+     - 304.3
+     - 264.3
+     - 264.3
+   * - ``mesh_last``
+     - 454.0
+     - 434.6
+     - 434.6
+     - 267.1
+     - 260.3
+     - 260.4
+
+Read-back
+---------
+
+``make handoff-check`` reads the views back. OpenSTA links both Liberty views of each corner into a top that holds one ``csu`` instance, the late one for max and the early one for min delays, and checks that they pair arc for arc and that their pins match the netlist. OpenROAD reads the abstract and checks its outline, pin edges and layers, supply pins and obstructions. KLayout reads the GDS and checks the top cell, its outline and a label on the right layer over every pin of the abstract. The hand-off SDC is read on the netlist in both modes, with both reference registers found. Then every port is timed at zero outside delay and 4 fF, without uncertainty and derates, on the model and on the block's netlist with its SPEF at the same corner. Setup, hold, clock insertion and the late and early clock to output must each agree within 1 ps, and the two views of a corner must be identical outside the clock-to-output tables. The tables are judged at 4 fF only, and their other entries come from the same timing of the block.
+
+``make handoff-check-fault`` damages a copy of the views three times and must see the check fail each time, in the named step and on the damaged pin: 30 ps more setup on ``mesh_ready`` in the late SS view (timing), an early clock to output of ``s_axil_wready`` 30 ps later in the early SS view (timing), and ``atom_valid`` left out of the abstract (abstract).
+
+The following table compares the timing views with the block's own timing, from ``make handoff`` and ``make handoff-check`` on the ECO stage's database (``7_eco``) of run R7, commit c194ecc, with the SPEF of that database. Setup and hold are at the pin, clock to output runs from the clock pin to the output pin at 4 fF, and all figures are in ps. Late figures are read from the late view and early figures from the early view. Each entry is the worst port of its group at that corner, and the last column is the largest difference over all ports of the group at either corner. The table is written by ``scripts/handoff_compare.py`` (``build/handoff_check/clean/comparison.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -299,32 +404,32 @@ The following table compares the timing views with the block's own timing, from 
      - 0.00
    * - ``atom_ready``
      - clock to output, late
-     - 519.1
+     - 520.9
      - 521.0
-     - 296.3
+     - 298.8
      - 298.7
-     - 2.45
+     - 0.06
    * - ``atom_ready``
      - clock to output, early
-     - 515.6
      - 438.0
-     - 291.8
+     - 438.0
      - 257.8
-     - 77.51
+     - 257.8
+     - 0.02
    * - ``mesh_valid``, ``mesh_data``, ``mesh_last``
      - clock to output, late
-     - 531.1
      - 534.3
-     - 304.4
+     - 534.3
      - 308.5
-     - 4.14
+     - 308.5
+     - 0.13
    * - ``mesh_valid``, ``mesh_data``, ``mesh_last``
      - clock to output, early
-     - 359.8
      - 343.4
-     - 213.1
+     - 343.4
      - 204.3
-     - 75.70
+     - 204.3
+     - 0.17
    * - ``mesh_ready``
      - setup at the pin
      - 128.7
@@ -355,18 +460,18 @@ The following table compares the timing views with the block's own timing, from 
      - 0.00
    * - AXI4-Lite outputs
      - clock to output, late
-     - 559.7
      - 560.1
-     - 315.4
+     - 560.1
      - 315.7
-     - 0.69
+     - 315.7
+     - 0.06
    * - AXI4-Lite outputs
      - clock to output, early
-     - 384.9
      - 371.2
-     - 224.9
+     - 371.2
      - 218.1
-     - 155.47
+     - 218.1
+     - 0.12
    * - ``scan_in``
      - setup at the pin
      - -97.3
@@ -383,18 +488,18 @@ The following table compares the timing views with the block's own timing, from 
      - 0.00
    * - ``scan_out``
      - clock to output, late
-     - 533.2
      - 534.2
-     - 312.5
+     - 534.2
      - 313.2
-     - 7.08
+     - 313.2
+     - 0.23
    * - ``scan_out``
      - clock to output, early
-     - 379.5
+     - 365.6
      - 365.7
-     - 218.7
+     - 211.9
      - 212.0
-     - 21.80
+     - 0.16
    * - ``clk`` pin
      - insertion early
      - 213.5

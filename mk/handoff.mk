@@ -36,7 +36,8 @@ HANDOFF_ENV       := HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_DIR=$(HANDOFF_DIR) \
 #--------------------------------------------------------------------------
 
 # GDS, abstract, netlist and SPEF first, then one session per Liberty
-# corner, then the SDC with the reference registers of this database.
+# corner, which writes its early and late view, then the SDC with the
+# reference registers of this database.
 handoff: $(HANDOFF_AFTER)
 	@test -r $(HANDOFF_ODB) || { echo "handoff: no database $(HANDOFF_ODB)"; exit 1; }
 	@test -r $(HANDOFF_GDS) || { echo "handoff: no GDS $(HANDOFF_GDS)"; exit 1; }
@@ -49,7 +50,8 @@ handoff: $(HANDOFF_AFTER)
 	$(PYTHON_EXE) scripts/handoff_gds.py $(HANDOFF_DIR)/csu.gds $(HANDOFF_DIR)/csu.lef
 	@for corner in SS FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner HANDOFF_LIB=$(HANDOFF_DIR)/csu_$$lower.lib \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner \
+	    HANDOFF_LIB_EARLY=$(HANDOFF_DIR)/csu_$${lower}_early.lib HANDOFF_LIB_LATE=$(HANDOFF_DIR)/csu_$${lower}_late.lib \
 	    $(HANDOFF_OPENROAD) scripts/handoff_liberty.tcl 2>&1 | tee $(HANDOFF_LOGS)/handoff_liberty_$$lower.log \
 	    || exit 1; \
 	done
@@ -62,19 +64,26 @@ handoff: $(HANDOFF_AFTER)
 # Read-back
 #--------------------------------------------------------------------------
 
-# The Liberty views are linked as a top links them and compared with the
-# block's own timing at the same corner. comparison.rst holds the table of
-# the integration notes.
+# The Liberty views are linked as a top links them, the late view for max
+# and the early view for min delays, and compared with the block's own
+# timing at the same corner. comparison.rst holds the table of the
+# integration notes.
 handoff-check:
 	HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	  scripts/handoff_check.sh $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR)/clean
 
-# The check must fail on a shifted Liberty arc and on a pin dropped from
-# the abstract. The block's own timing is taken from the clean check.
+# The check must fail on a shifted setup arc of the late view, on a late
+# clock-to-output arc of the early view and on a pin dropped from the
+# abstract, each in its step and on the damaged pin. The block's own
+# timing is taken from the clean check.
+HANDOFF_FAULTS := shift_arc:timing:SS.mesh_ready.setup \
+                  early_arc:timing:SS.s_axil_wready.early \
+                  drop_pin:lef:port.atom_valid
+
 handoff-check-fault:
 	@test -r $(HANDOFF_CHECK_DIR)/clean/block_ss.txt || $(MAKE) --no-print-directory handoff-check
-	@for fault in shift_arc:timing drop_pin:lef; do \
-	  kind=$${fault%%:*}; step=$${fault##*:}; \
+	@for fault in $(HANDOFF_FAULTS); do \
+	  kind=$${fault%%:*}; rest=$${fault#*:}; step=$${rest%%:*}; finding=$${rest#*:}; \
 	  log=$(HANDOFF_CHECK_DIR)/fault_$$kind.log; \
 	  if HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	       scripts/handoff_check.sh $(HANDOFF_DIR) --fault $$kind --out $(HANDOFF_CHECK_DIR)/fault_$$kind \
@@ -84,4 +93,6 @@ handoff-check-fault:
 	  grep -E "^handoff-check |^  " $$log; \
 	  grep -qE "^handoff-check $$step +FAIL" $$log \
 	    || { echo "handoff_check failed, but not in step $$step, with fault $$kind"; exit 1; }; \
+	  grep -qE "^  $$finding" $$log \
+	    || { echo "handoff_check failed, but not on $$finding, with fault $$kind"; exit 1; }; \
 	done; echo "handoff_check failed on every fault, as it must"

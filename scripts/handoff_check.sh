@@ -26,13 +26,14 @@ fail() {
 # ----------------------------------------------------------------------------
 
 # --fault damages a copy of the views (shift_arc: 30 ps more setup on one
-# pin of the SS view; drop_pin: one pin less in the abstract), and --reuse
-# takes the block's own timing tables of an earlier check, since the
-# netlist and SPEF are not damaged.
+# pin of the late SS view; early_arc: one output of the early SS view
+# 30 ps later; drop_pin: one pin less in the abstract), and --reuse takes
+# the block's own timing tables of an earlier check, since the netlist and
+# SPEF are not damaged.
 while [ $# -gt 0 ]; do
   case "$1" in
     --out)   [ $# -ge 2 ] || fail "--out needs a folder"; out="$2"; shift 2 ;;
-    --fault) [ $# -ge 2 ] || fail "--fault needs shift_arc or drop_pin"; fault="$2"; shift 2 ;;
+    --fault) [ $# -ge 2 ] || fail "--fault needs shift_arc, early_arc or drop_pin"; fault="$2"; shift 2 ;;
     --reuse) [ $# -ge 2 ] || fail "--reuse needs a folder"; reuse="$2"; shift 2 ;;
     -*)      fail "unknown option $1" ;;
     *)       views="$1"; shift ;;
@@ -49,7 +50,8 @@ done
 python=${PYTHON_EXE:-python3}
 "$python" -c "import klayout.db" 2> /dev/null || fail "$python has no klayout module"
 
-required="csu.gds csu.lef csu.v csu_ss.lib csu_ff.lib csu.sdc outline.txt MANIFEST"
+required="csu.gds csu.lef csu.v csu_ss_late.lib csu_ss_early.lib csu_ff_late.lib csu_ff_early.lib
+          csu.sdc outline.txt MANIFEST"
 for name in $required; do
   [ -r "$views/$name" ] || fail "$views/$name is missing"
 done
@@ -67,7 +69,8 @@ if [ -n "$fault" ]; then
   case "$fault" in
     shift_arc)
       # The first setup constraint of mesh_ready grows by 30 ps.
-      python3 - "$copy/csu_ss.lib" << 'EOF' || fail "could not shift an arc"
+      damaged=csu_ss_late.lib
+      python3 - "$copy/$damaged" << 'EOF' || fail "could not shift an arc"
 import re, sys
 path = sys.argv[1]
 text = open(path).read()
@@ -82,8 +85,29 @@ open(path, "w").write(text)
 print(f"mesh_ready setup at SS moved to {value:.1f} ps")
 EOF
       ;;
+    early_arc)
+      # Both delay tables of the early s_axil_wready arc grow by 30 ps.
+      damaged=csu_ss_early.lib
+      python3 - "$copy/$damaged" << 'EOF' || fail "could not shift an early arc"
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+pin = re.search(r'pin\s*\(\s*"?s_axil_wready"?\s*\)\s*\{', text)
+end = text.find("\n    pin(", pin.end()) if pin else -1
+if end < 0:
+    sys.exit("no pin s_axil_wready")
+table = re.compile(r'((?:cell_rise|cell_fall)\s*\([^)]*\)\s*\{\s*index_1\s*\([^)]*\)\s*;\s*values\s*\(\s*")([^"]+)')
+body, count = table.subn(lambda match: match.group(1) + ",".join(
+    f"{float(value) + 30.0:.5f}" for value in match.group(2).split(",")), text[pin.end():end])
+if count != 2:
+    sys.exit(f"s_axil_wready has {count} delay tables, expected 2")
+open(path, "w").write(text[:pin.end()] + body + text[end:])
+print("s_axil_wready early clock to output at SS moved 30 ps later")
+EOF
+      ;;
     drop_pin)
-      python3 - "$copy/csu.lef" << 'EOF' || fail "could not drop a pin"
+      damaged=csu.lef
+      python3 - "$copy/$damaged" << 'EOF' || fail "could not drop a pin"
 import re, sys
 path = sys.argv[1]
 text = open(path).read()
@@ -99,7 +123,7 @@ EOF
 
   # The manifest of the copy is made to agree, as if the damaged view had
   # been written so, and the damage must be found by the view's own check.
-  for name in csu_ss.lib csu.lef; do
+  for name in $damaged; do
     size=$(stat -c %s "$copy/$name")
     sum=$(sha256sum "$copy/$name" | cut -d' ' -f1)
     awk -v name="$name" -v size="$size" -v sum="$sum" \
@@ -152,7 +176,8 @@ step netlist netlist_check
 # Liberty with the netlist, as a top links it, then the block's own timing
 for corner in SS FF; do
   lower=$(echo $corner | tr A-Z a-z)
-  step model_$lower env HANDOFF_SIDE=model HANDOFF_CORNER=$corner HANDOFF_LIB=$views/csu_$lower.lib \
+  step model_$lower env HANDOFF_SIDE=model HANDOFF_CORNER=$corner \
+    HANDOFF_LIB_LATE=$views/csu_${lower}_late.lib HANDOFF_LIB_EARLY=$views/csu_${lower}_early.lib \
     HANDOFF_TABLE=$out/model_$lower.txt sta -no_splash -threads "$threads" -exit scripts/handoff_timing.tcl
   if [ -n "$reuse" ] && [ -r "$reuse/block_$lower.txt" ]; then
     cp "$reuse/block_$lower.txt" "$out/block_$lower.txt"
@@ -163,8 +188,8 @@ for corner in SS FF; do
   fi
 done
 step timing python3 scripts/handoff_compare.py --run "$run" --out "$out/comparison.rst" \
-  "SS:$out/block_ss.txt:$out/model_ss.txt:$views/csu_ss.lib" \
-  "FF:$out/block_ff.txt:$out/model_ff.txt:$views/csu_ff.lib"
+  "SS:$out/block_ss.txt:$out/model_ss.txt:$views/csu_ss_late.lib:$views/csu_ss_early.lib" \
+  "FF:$out/block_ff.txt:$out/model_ff.txt:$views/csu_ff_late.lib:$views/csu_ff_early.lib"
 
 # Abstract in OpenROAD, layout in KLayout
 step lef env HANDOFF_LEF=$views/csu.lef openroad -no_splash -threads "$threads" -exit scripts/handoff_lef.tcl

@@ -72,8 +72,14 @@ def figures(entry):
             "early": early}
 
 
-def model_insertion(path, clock):
-    text = open(path).read()
+def read_liberty(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def model_insertion(path, text, clock):
     match = re.search(r'\bpin\s*\(\s*"?' + re.escape(clock) + r'"?\s*\)\s*\{(.*?)\n    \}', text, re.S)
     if not match:
         fail(f"{path} has no pin {clock}")
@@ -87,6 +93,26 @@ def model_insertion(path, clock):
     return found["min"], found["max"]
 
 
+def outside_output_tables(text):
+    """The lines of a view without its library name and without the values
+    of the tables of its outputs, which alone may differ between the early
+    and the late view."""
+    kept = []
+    direction = None
+    for line in text.splitlines():
+        if re.match(r"\s*library\s*\(", line):
+            continue
+        if re.match(r'\s*pin\s*\(\s*"', line):
+            direction = None
+        found = re.match(r"\s*direction\s*:\s*(\w+)\s*;", line)
+        if found:
+            direction = found.group(1)
+        if direction == "output" and re.match(r"\s*values\s*\(", line):
+            continue
+        kept.append(line)
+    return kept
+
+
 def group_of(name, direction):
     for pattern, group_direction, label in GROUPS:
         if direction == group_direction and re.fullmatch(pattern.replace("*", ".*"), name):
@@ -96,24 +122,32 @@ def group_of(name, direction):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--tolerance", type=float, default=1.0, help="ps, setup, hold and insertion")
-    parser.add_argument("--output-tolerance", type=float, default=10.0, help="ps, late clock to output")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="ps, every figure")
     parser.add_argument("--run", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("corners", nargs="+", help="CORNER:BLOCK_TABLE:MODEL_TABLE:LIBERTY")
+    parser.add_argument("corners", nargs="+", help="CORNER:BLOCK_TABLE:MODEL_TABLE:LATE_VIEW:EARLY_VIEW")
     options = parser.parse_args()
 
     results = {}
     faults = []
     worst = {}
-    early_worst = 0.0
     for spec in options.corners:
         try:
-            corner, block_path, model_path, liberty = spec.split(":")
+            corner, block_path, model_path, late_view, early_view = spec.split(":")
         except ValueError:
             fail(f"cannot read corner argument {spec}")
         block, block_clocks = read_table(block_path)
         model, _ = read_table(model_path)
+        views = {"late": read_liberty(late_view), "early": read_liberty(early_view)}
+
+        # Setup, hold and insertion are timed from one view each, so the
+        # other must carry the same.
+        late_lines, early_lines = (outside_output_tables(views[key]) for key in ("late", "early"))
+        if late_lines != early_lines:
+            line = next((number for number, (late, early) in enumerate(zip(late_lines, early_lines), 1)
+                         if late != early), min(len(late_lines), len(early_lines)))
+            faults.append(f"{corner}: the early and late views differ outside the output tables"
+                          f" (line {line} of the common part)")
 
         for name in sorted(set(block) ^ set(model)):
             faults.append(f"{corner} {name}: compared on one side only")
@@ -138,25 +172,16 @@ def main():
                 cell[0] = theirs if cell[0] is None else pick(cell[0], theirs)
                 cell[1] = ours if cell[1] is None else pick(cell[1], ours)
                 cell[2] = max(cell[2], abs(difference))
-
-                # The writer gives each output one arc, from the latest
-                # register, and leaves out part of the wire delay from the
-                # last driver to the pin. The early clock to output is
-                # therefore reported, not judged, and the late one has a
-                # wider tolerance.
-                if key == "early":
-                    early_worst = max(early_worst, abs(difference))
-                    continue
-                limit = options.output_tolerance if key == "late" else options.tolerance
                 worst[key] = max(worst.get(key, 0.0), abs(difference))
-                if abs(difference) > limit:
+                if abs(difference) > options.tolerance:
                     faults.append(f"{corner} {name} {key}: Liberty {theirs:.1f} ps, block {ours:.1f} ps")
 
         for clock in ("clk", "clk_reg"):
             if clock not in block_clocks:
                 fail(f"{block_path} has no insertion of {clock}")
             block_early, block_late = block_clocks[clock]
-            model_early, model_late = model_insertion(liberty, clock)
+            model_early, _ = model_insertion(early_view, views["early"], clock)
+            _, model_late = model_insertion(late_view, views["late"], clock)
             for key, ours, theirs in (("insertion early", block_early, model_early),
                                       ("insertion late", block_late, model_late)):
                 results.setdefault((f"``{clock}`` pin", key), {})[corner] = [theirs, ours, abs(theirs - ours)]
@@ -193,17 +218,15 @@ def main():
 
     print(f"compared {len(corners)} corners; largest differences in ps: "
           + ", ".join(f"{key} {value:.2f}" for key, value in sorted(worst.items())))
-    print(f"tolerance {options.tolerance:.1f} ps for setup, hold and insertion,"
-          f" {options.output_tolerance:.1f} ps for the late clock to output")
-    print(f"early clock to output not judged, largest difference {early_worst:.2f} ps")
+    print(f"tolerance {options.tolerance:.1f} ps for every figure, early and late")
     print(f"table in {options.out}")
     if faults:
         for line in faults[:20]:
             print(f"  {line}")
         if len(faults) > 20:
             print(f"  ... {len(faults) - 20} more")
-        fail(f"{len(faults)} figures of the Liberty views differ from the block's own timing")
-    print("PASS  handoff_compare.py: the Liberty views match the block's own timing")
+        fail(f"{len(faults)} faults in the Liberty views")
+    print("PASS  handoff_compare.py: the early and late Liberty views match the block's own timing")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 #==========================================================================
-# handoff_liberty.tcl  Timing model of csu at one corner
+# handoff_liberty.tcl  Early and late timing models of csu at one corner
 #==========================================================================
 
 # One corner per session, because with two corners loaded the model of
@@ -10,7 +10,8 @@ source [file dirname [info script]]/handoff_common.tcl
 set database   [setting HANDOFF_ODB]
 set corner     [setting HANDOFF_CORNER]
 set parasitics [setting HANDOFF_SPEF]
-set output     [setting HANDOFF_LIB]
+set early_lib  [setting HANDOFF_LIB_EARLY]
+set late_lib   [setting HANDOFF_LIB_LATE]
 set sdc        [setting HANDOFF_VIEW_SDC $csu_root/constraints/csu_integration.sdc]
 readable $database $sdc
 
@@ -32,16 +33,29 @@ read_sdc $sdc
 readable $parasitics
 read_spef $parasitics
 
-# The model carries the block's own insertion, not the source latency.
+# The model carries the block's own insertion, not the source latency,
+# and no uncertainty or derate, which the top applies itself.
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+set_clock_uncertainty 0 [all_clocks]
+foreach from {clk clk_reg} {
+  foreach to {clk clk_reg} {
+    set_clock_uncertainty -setup 0 -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold  0 -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+foreach edge {-early -late} {
+  set_timing_derate $edge -cell_delay 1.0
+  set_timing_derate $edge -net_delay  1.0
+  set_timing_derate $edge -cell_delay 1.0 [get_lib_cells */$bank_master]
+}
 
 #--------------------------------------------------------------------------
 # Model
 #--------------------------------------------------------------------------
 
 set library csu_[string tolower $corner]
-set draft   $output.draft
+set draft   $late_lib.draft
 write_timing_model -library_name $library -cell_name csu $draft
 
 #--------------------------------------------------------------------------
@@ -92,9 +106,6 @@ foreach {name type level} [list VDD primary_power $voltage VSS primary_ground 0.
     fail "cannot add the voltage of $name"
   }
 }
-set channel [open $output w]
-puts -nonewline $channel $text
-close $channel
 file delete $draft
 
 #--------------------------------------------------------------------------
@@ -117,5 +128,214 @@ if { [llength $missing] > 0 } {
   fail "the model has no [join $missing {, }]"
 }
 
-puts [format "PASS  handoff_liberty.tcl: %s at %s from %s, area %.1f um2, leakage %.3f mW" \
-  [file tail $output] $corner [file tail $parasitics] $area [expr { $leakage * 1e3 }]]
+#--------------------------------------------------------------------------
+# Output tables of the model
+#--------------------------------------------------------------------------
+
+# The writer gives each output a single arc from its latest path, which
+# is optimistic for hold where the reset gates the output by a shorter
+# path. Every table of these arcs is measured on the block instead, at
+# each load of its index, with the latest arrival and slew at the pin for
+# the late view and the earliest for the early view. The tables hold the
+# block's own output net, so the output pins lose the capacitance that
+# the writer gives them for it.
+set lines  [split $text \n]
+set tables {}
+set arc_clock {}
+set pin ""
+set direction ""
+set number -1
+foreach line $lines {
+  incr number
+  if { [regexp {^\s*pin\s*\(\s*"([^"]+)"\s*\)} $line -> pin] } {
+    set direction ""
+    set related ""
+    set type ""
+    continue
+  }
+  if { [regexp {^\s*timing\s*\(\s*\)} $line] } {
+    set related ""
+    set type ""
+    continue
+  }
+  regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction
+  regexp {^\s*related_pin\s*:\s*"([^"]+)"\s*;} $line -> related
+  regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type
+  if { $pin eq "" || $direction ne "output" } {
+    continue
+  }
+  if { [regsub {^(\s*capacitance\s*:\s*)[-0-9.eE+]+} $line {\10.0000} line] } {
+    lset lines $number $line
+    continue
+  }
+  if { [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(} $line -> table] } {
+    set index {}
+    continue
+  }
+  if { [regexp {^\s*index_1\s*\(\s*"([^"]*)"\s*\)} $line -> values] } {
+    set index [regexp -all -inline {[-0-9.eE+]+} $values]
+    continue
+  }
+  if { ![regexp {^\s*values\s*\(} $line] } {
+    continue
+  }
+
+  # Only a clocked arc can be measured from its clock edge.
+  if { $type ne "rising_edge" } {
+    fail "output $pin has a $type arc, which cannot be split into early and late"
+  }
+  if { [llength $index] == 0 } {
+    fail "the $table table of output $pin has no load index"
+  }
+  if { [dict exists $arc_clock $pin] && [dict get $arc_clock $pin] ne $related } {
+    fail "output $pin has arcs from [dict get $arc_clock $pin] and $related"
+  }
+  dict set arc_clock $pin $related
+  lappend tables [list $number $pin $table $index]
+}
+if { [dict size $arc_clock] == 0 } {
+  fail "the model has no clock-to-output table"
+}
+
+set clock_of {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_full_name $source] $clock
+  }
+}
+
+# Zero delay outside, on the clock of the arc, so that the hold slack is
+# the earliest arrival and the setup slack the period less the latest.
+set loads {}
+dict for {pin related} $arc_clock {
+  if { ![dict exists $clock_of $related] } {
+    fail "the arc of output $pin starts at $related, which no clock has as its source"
+  }
+  set_output_delay -clock [dict get $clock_of $related] 0 [get_ports $pin]
+}
+foreach entry $tables {
+  lappend loads {*}[lindex $entry 3]
+}
+set loads [lsort -real -unique $loads]
+
+# The delay calculator keeps the reduced model of a net once it is made,
+# so a new load on a port takes effect only when the net's parasitics are
+# read again. The nets of the outputs are copied out of the SPEF for that.
+set output_spef $late_lib.outputs.spef
+set source [open $parasitics]
+set copy   [open $output_spef w]
+set copied 0
+set inside 0
+while { [gets $source line] >= 0 } {
+  if { [string match {\*D_NET *} $line] } {
+    set inside 1
+    set keep 0
+    set net [list $line]
+    continue
+  }
+  if { !$inside } {
+    puts $copy $line
+    continue
+  }
+  lappend net $line
+  if { [regexp {^\*P \S+ O\M} $line] } {
+    set keep 1
+  }
+  if { [string match {\*END*} $line] } {
+    if { $keep } {
+      puts $copy [join $net \n]
+      incr copied
+    }
+    set inside 0
+  }
+}
+close $source
+close $copy
+if { $copied < [dict size $arc_clock] } {
+  fail "$parasitics holds $copied output nets, fewer than the [dict size $arc_clock] outputs with an arc"
+}
+
+set measured {}
+foreach load $loads {
+  set_load $load [all_outputs]
+  read_spef $output_spef
+  dict for {pin related} $arc_clock {
+    set port   [get_ports $pin]
+    set period [get_property [dict get $clock_of $related] period]
+    foreach edge {rise fall} {
+      set latest   [get_property $port slack_max_$edge]
+      set earliest [get_property $port slack_min_$edge]
+      foreach value [list $latest $earliest] {
+        if { ![string is double -strict $value] || abs($value) >= 1e20 } {
+          fail "output $pin has no timed $edge path from $related at $load fF"
+        }
+      }
+      dict set measured $pin $edge $load late  delay [expr { $period - $latest }]
+      dict set measured $pin $edge $load early delay $earliest
+      dict set measured $pin $edge $load late  slew  [get_property $port slew_max_$edge]
+      dict set measured $pin $edge $load early slew  [get_property $port slew_min_$edge]
+    }
+  }
+}
+
+file delete $output_spef
+
+#--------------------------------------------------------------------------
+# Early and late views
+#--------------------------------------------------------------------------
+
+foreach view {early late} {
+  set view_lines($view) $lines
+}
+set spread 0.0
+set widest ""
+foreach entry $tables {
+  lassign $entry number pin table index
+  set edge [expr { [string match *rise* $table] ? "rise" : "fall" }]
+  set kind [expr { [string match cell_* $table] ? "delay" : "slew" }]
+  set line [lindex $lines $number]
+  foreach view {early late} {
+    set numbers {}
+    foreach load $index {
+      lappend numbers [format %.5f [dict get $measured $pin $edge $load $view $kind]]
+    }
+    if { ![regsub {values\s*\(\s*"[^"]*"\s*\)} $line "values(\"[join $numbers ,]\")" replaced] } {
+      fail "cannot replace the $table table of output $pin"
+    }
+    lset view_lines($view) $number $replaced
+    set table_of($view) $numbers
+  }
+
+  # At large loads the early slew can come out a hundredth of a ps above
+  # the late one, as the driver's table turns with its input slew. The
+  # delays cannot cross.
+  if { $kind ne "delay" } {
+    continue
+  }
+  foreach early $table_of(early) late $table_of(late) {
+    if { $early > $late + 0.001 } {
+      fail "output $pin $table: early $early ps after late $late ps"
+    }
+    if { $late - $early > $spread } {
+      set spread [expr { $late - $early }]
+      set widest "$pin $edge"
+    }
+  }
+}
+
+foreach view {early late} {
+  set output [set ${view}_lib]
+  set view_text [join $view_lines($view) \n]
+  if { [regsub {library\s*\(\s*"?csu_[a-z]+"?\s*\)} $view_text "library (${library}_$view)" view_text] != 1 } {
+    fail "the model has no library line"
+  }
+  set channel [open $output w]
+  puts -nonewline $channel $view_text
+  close $channel
+}
+
+puts [format "%d outputs, %d tables measured at %d loads from %.2f to %.2f fF" \
+  [dict size $arc_clock] [llength $tables] [llength $loads] [lindex $loads 0] [lindex $loads end]]
+puts [format "widest spread of late and early clock to output %.1f ps (%s)" $spread $widest]
+puts [format "PASS  handoff_liberty.tcl: %s and %s at %s from %s, area %.1f um2, leakage %.3f mW" \
+  [file tail $early_lib] [file tail $late_lib] $corner [file tail $parasitics] $area [expr { $leakage * 1e3 }]]

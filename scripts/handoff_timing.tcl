@@ -3,10 +3,11 @@
 #==========================================================================
 
 # HANDOFF_SIDE block times the netlist with its SPEF. HANDOFF_SIDE model
-# links a top that holds one csu instance against the Liberty view alone,
-# as a chip top would. Both read the same constraints with every port at
-# zero delay from its clock pin, no uncertainty and no derate, so that the
-# slacks of a port on the two sides agree when the model is right.
+# links a top that holds one csu instance against the Liberty views alone,
+# as a chip top would, with the late view for max and the early view for
+# min delays. Both read the same constraints with every port at zero
+# delay from its clock pin, no uncertainty and no derate, so that the
+# slacks of a port on the two sides agree when the models are right.
 
 source [file dirname [info script]]/handoff_common.tcl
 
@@ -32,50 +33,66 @@ if { $side eq "block" } {
   link_design csu
   read_spef $parasitics
 } elseif { $side eq "model" } {
-  set model [setting HANDOFF_LIB]
-  readable $model
-  read_liberty $model
-  set cell [get_lib_cells -quiet */csu]
-  if { [llength $cell] != 1 } {
-    fail "$model holds no cell csu"
+  set late_model  [setting HANDOFF_LIB_LATE]
+  set early_model [setting HANDOFF_LIB_EARLY]
+  readable $late_model $early_model
+
+  # The early view must pair with the late one pin for pin and arc for
+  # arc, and the timer says so only in a message.
+  read_liberty -max $late_model
+  sta::redirect_string_begin
+  set status [catch { read_liberty -min $early_model } message]
+  set report [string trim [sta::redirect_string_end]]
+  if { $status } {
+    fail "[file tail $early_model] does not read: $message"
+  }
+  if { $report ne "" } {
+    fail "[file tail $early_model] does not pair with [file tail $late_model]: [lindex [split $report \n] 0]"
   }
 
-  # Every port of the netlist is a pin of the model with the same
-  # direction, and the model has no other pin.
-  set errors {}
-  set names {}
-  foreach port $ports {
-    lassign $port name direction
-    dict set names $name 1
-    set pin [$cell find_liberty_port $name]
-    if { $pin eq "NULL" || $pin eq "" } {
-      lappend errors "no pin $name"
-    } elseif { [get_property $pin direction] ne $direction } {
-      lappend errors "pin $name is [get_property $pin direction], the netlist's port is $direction"
+  # Every port of the netlist is a pin of each model with the same
+  # direction, and neither model has another pin.
+  foreach model [list $late_model $early_model] {
+    set library [get_libs -quiet [file rootname [file tail $model]]]
+    set cell [get_lib_cells -quiet [get_name $library]/csu]
+    if { [llength $library] != 1 || [llength $cell] != 1 } {
+      fail "[file tail $model] holds no library [file rootname [file tail $model]] with a cell csu"
     }
-  }
-  set iterator [$cell liberty_port_iterator]
-  while { [$iterator has_next] } {
-    set pin [$iterator next]
-    if { [$pin is_pwr_gnd] } {
-      continue
-    }
-    if { [$pin is_bus] } {
-      set members [$pin member_iterator]
-      while { [$members has_next] } {
-        set member [$members next]
-        if { ![dict exists $names [$member name]] } {
-          lappend errors "pin [$member name] is not a port of the netlist"
-        }
+    set errors {}
+    set names {}
+    foreach port $ports {
+      lassign $port name direction
+      dict set names $name 1
+      set pin [$cell find_liberty_port $name]
+      if { $pin eq "NULL" || $pin eq "" } {
+        lappend errors "no pin $name"
+      } elseif { [get_property $pin direction] ne $direction } {
+        lappend errors "pin $name is [get_property $pin direction], the netlist's port is $direction"
       }
-      $members finish
-    } elseif { ![dict exists $names [$pin name]] } {
-      lappend errors "pin [$pin name] is not a port of the netlist"
     }
-  }
-  $iterator finish
-  if { [llength $errors] > 0 } {
-    fail "[file tail $model]: [join [lrange $errors 0 9] {; }]"
+    set iterator [$cell liberty_port_iterator]
+    while { [$iterator has_next] } {
+      set pin [$iterator next]
+      if { [$pin is_pwr_gnd] } {
+        continue
+      }
+      if { [$pin is_bus] } {
+        set members [$pin member_iterator]
+        while { [$members has_next] } {
+          set member [$members next]
+          if { ![dict exists $names [$member name]] } {
+            lappend errors "pin [$member name] is not a port of the netlist"
+          }
+        }
+        $members finish
+      } elseif { ![dict exists $names [$pin name]] } {
+        lappend errors "pin [$pin name] is not a port of the netlist"
+      }
+    }
+    $iterator finish
+    if { [llength $errors] > 0 } {
+      fail "[file tail $model]: [join [lrange $errors 0 9] {; }]"
+    }
   }
 
   # The top names its ports as the block does and wires each straight
