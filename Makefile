@@ -57,7 +57,7 @@ PLACE_GP_INPUTS := flow/config.mk flow/pins.tcl flow/supply_connect.tcl flow/sca
 PLACE_INPUTS    := flow/config.mk flow/scan_enable_tree.tcl
 CTS_INPUTS      := flow/clock_route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_reorder.tcl \
                    constraints/csu.sdc
-ROUTE_INPUTS    := flow/clock_route.mk
+ROUTE_INPUTS    := flow/clock_route.mk flow/grt_pre.tcl
 FINAL_INPUTS    := flow/clock_route.mk
 
 # Synthesis reads only the design and synthesis settings of config.mk.
@@ -203,9 +203,9 @@ clock-report: final
 	    $(MEASURE) scripts/clock_report.tcl | tee $(REPORTS)/clock_report_$$corner.txt || exit 1; \
 	done
 
-# Hold and repair buffers by class: scan link, bank input, functional
-hold-buffers: final
-	REPORT_ODB=$(RESULTS)/$(FINAL_STAGE).odb $(MEASURE) scripts/hold_buffers.tcl | tee $(REPORTS)/hold_buffers.txt
+# Hold and repair buffers by class, and functional ones by branch pair
+hold-buffers: clock-branches
+	$(HOLD_BUFFERS_RUN)
 
 # The idle run's power, from the same analysis as the sign-off's own
 power-idle: final macro-power-lib
@@ -267,8 +267,8 @@ signoff-full: final macro-power-lib
 # parasitics and reports, so they follow it. Each step runs, and the
 # summary counts them.
 SIGNOFF_FIRST := signoff-full power-idle utilization-floorplan utilization-final \
-                 scan-shift four-state hold-buffers
-SIGNOFF_THEN  := clock-report power-ratio
+                 scan-shift four-state
+SIGNOFF_THEN  := clock-report hold-buffers power-ratio power-split
 SIGNOFF_LOGS  := build/signoff/steps
 
 signoff: final macro-power-lib
@@ -303,6 +303,8 @@ signoff: final macro-power-lib
 
 include mk/eco.mk
 include mk/handoff.mk
+include mk/reports.mk
+include mk/clock_reports.mk
 
 #--------------------------------------------------------------------------
 # Bank Liberty for power

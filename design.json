@@ -41,6 +41,6 @@
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/csu.sdc"]},
-  "goal": {"figure": "bench_updates_per_cycle", "claimed": 8},
+  "goal": {"figure": "bench_updates_per_cycle", "claimed": 4},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,20 +1,6 @@
 #==========================================================================
-# cts_post.tcl  Banks on their branches, clk_reg balanced, constraints
-#               read again and timing repaired (POST_CTS_TCL)
+# cts_post.tcl  Clock branches balanced and timing repaired
 #==========================================================================
-
-# The flow builds the trees with SKIP_CTS_REPAIR_TIMING = 1 and leaves the
-# rest to this hook:
-#   1. each bank's clock pins are driven by a copy of its slice's clock
-#      gate, placed beside the bank, about 50 ps before the mean of the
-#      slice's flops;
-#   2. buffers at the root of clk_reg bring its mean insertion to that of
-#      clk;
-#   3. the constraints are sourced again with clock_tree_built set, so that
-#      the port budgets count from the mean arrival of the built trees;
-#   4. each scan chain is put in order of falling clock arrival;
-#   5. setup and hold are repaired at both corners, and the cells are
-#      legalized.
 
 global csu_bank_clocks
 set block [ord::get_db_block]
@@ -79,9 +65,12 @@ estimate_parasitics -placement
 
 # A buffer from net to the given input pins, placed at x y (um). Built in
 # odb, because insert_buffer leaves the parasitics estimate inconsistent.
-proc csu_buffer_pins { net iterms name x y } {
+proc csu_buffer_pins { net iterms name x y { cell "" } } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::csu_balance_cell]
+  if { $cell eq "" } {
+    set cell $::csu_balance_cell
+  }
+  set master [[ord::get_db] findMaster $cell]
   set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
@@ -98,11 +87,11 @@ proc csu_buffer_pins { net iterms name x y } {
 }
 
 #--------------------------------------------------------------------------
-# 1. Banks on their slice's branch
+# Branches
 #--------------------------------------------------------------------------
 
-# The branch is every net below the slice's clock net, through clock
-# buffers and inverters. Its sinks are the flop clock pins.
+# A branch is every net below a clock net, through clock buffers and
+# inverters. Its sinks are the flop clock pins.
 proc csu_branch { root } {
   set nets [list $root]
   set sinks {}
@@ -116,7 +105,7 @@ proc csu_branch { root } {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if { [regexp {^(BUF|INV|HB)} $master] } {
+      if { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
         foreach out [$inst getITerms] {
           if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
             lappend nets [$out getNet]
@@ -135,6 +124,277 @@ proc csu_iterm_pin { iterm } {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+#--------------------------------------------------------------------------
+# Tree buffers downsized
+#--------------------------------------------------------------------------
+
+# The tree builder sizes every level for the longest segment of the tree,
+# and its buffers' own power was a sixth of the block's in release 1.0.
+# Each tree buffer takes the smallest size whose output slew at SS stays
+# within CSU_TREE_SLEW, leaves first, so that an upper buffer is judged
+# with its final loads. The balancing below takes up the added delay.
+set ::csu_tree_sizes $::env(CSU_TREE_SIZES)
+set ::csu_tree_slew  $::env(CSU_TREE_SLEW)
+
+proc csu_output_slew { inst } {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set worst [expr { max($worst, [get_property [csu_iterm_pin $iterm] slew_max]) }]
+    }
+  }
+  return $worst
+}
+
+proc csu_drives_register { inst } {
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+if { [llength $::csu_tree_sizes] > 0 } {
+  set leaves {}
+  set inner {}
+  foreach inst [$block getInsts] {
+    if { ![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]] } {
+      continue
+    }
+    if { [csu_drives_register $inst] } {
+      lappend leaves $inst
+    } else {
+      lappend inner $inst
+    }
+  }
+  set resized {}
+  foreach inst [concat $leaves $inner] {
+    set original [$inst getMaster]
+    foreach size $::csu_tree_sizes {
+      set master [[ord::get_db] findMaster $size]
+      if { [$master getWidth] >= [$original getWidth] } {
+        break
+      }
+      $inst swapMaster $master
+      if { [csu_output_slew $inst] <= $::csu_tree_slew } {
+        break
+      }
+      $inst swapMaster $original
+    }
+    dict incr resized [[$inst getMaster] getName]
+  }
+  puts "CTS: [llength $leaves] leaf and [llength $inner] inner tree buffers, now $resized"
+  estimate_parasitics -placement
+}
+
+#--------------------------------------------------------------------------
+# Gated branches balanced
+#--------------------------------------------------------------------------
+
+# The tree builder balances each gated net on its own, so the means of the
+# gated branches spread over 70 ps in release 1.0 and hold repair paid for
+# the spread with buffers between branches. Each branch whose mean lies
+# below the latest branch of its clock gets a chain of small buffers in
+# front of its gate's clock pin. The ungated registers of a clock form one
+# branch, rooted at the input of the first buffer of their tree.
+set ::csu_delay_cell     $::env(CSU_BALANCE_CELL)
+set ::csu_balance_floor  $::env(CSU_BALANCE_FLOOR)
+set ::csu_delay_count    0
+
+# Root pin, sinks and clock of every branch, keyed by the root's instance
+proc csu_branch_roots {} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    lassign [csu_branch $net] nets sinks
+    if { [llength $sinks] > 0 } {
+      dict set roots [$inst getName] [list [$inst findITerm CLK] $sinks]
+    }
+  }
+  foreach clock {clk clk_reg} {
+    set net [$block findNet ${clock}_regs]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+        lassign [csu_branch $net] nets sinks
+        dict set roots [$driver getName] [list [$driver findITerm A] $sinks]
+      }
+    }
+  }
+  return $roots
+}
+
+# Slow-corner arrival (ps) and clock of every register clock pin
+proc csu_all_arrivals {} {
+  set arrival {}
+  set clock_of {}
+  foreach clock {clk clk_reg} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {pin corners} $pins {
+      set time ""
+      dict for {corner value} $corners {
+        if { $time eq "" || $corner eq "slow" } {
+          set time [expr { $value * 1e12 }]
+        }
+      }
+      dict set arrival [get_full_name $pin] $time
+      dict set clock_of [get_full_name $pin] $clock
+    }
+  }
+  return [list $arrival $clock_of]
+}
+
+# Mean slow-corner arrival (ps), clock and registers of each branch
+proc csu_branch_means { roots } {
+  lassign [csu_all_arrivals] arrival clock_of
+  set result {}
+  dict for {name entry} $roots {
+    lassign $entry root sinks
+    set times {}
+    set clock ""
+    foreach sink $sinks {
+      set pin [get_full_name [csu_iterm_pin $sink]]
+      if { [dict exists $arrival $pin] } {
+        lappend times [dict get $arrival $pin]
+        set clock [dict get $clock_of $pin]
+      }
+    }
+    if { [llength $times] > 0 } {
+      dict set result $name [list $clock [csu_mean $times] [llength $times]]
+    }
+  }
+  return $result
+}
+
+proc csu_targets { means } {
+  set targets {}
+  dict for {name entry} $means {
+    lassign $entry clock mean count
+    if { $count < $::csu_balance_floor } {
+      continue
+    }
+    if { ![dict exists $targets $clock] || $mean > [dict get $targets $clock] } {
+      dict set targets $clock $mean
+    }
+  }
+  return $targets
+}
+
+# Chains are kept per branch, nearest the gate first, so that a pass can
+# take buffers off again where an earlier one overshot.
+proc csu_delay_add { name root count } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set box [[$root getInst] getBBox]
+  set x [expr { [$box xMin] / double($units) }]
+  set y [expr { [$box yMin] / double($units) }]
+  for { set index 0 } { $index < $count } { incr index } {
+    set chain [expr { [dict exists $::csu_chains $name] ? [dict get $::csu_chains $name] : {} }]
+    set head [expr { [llength $chain] > 0 ? [[lindex $chain end] findITerm A] : $root }]
+    set buffer "csu_branch_delay_[incr ::csu_delay_count]"
+    csu_buffer_pins [$head getNet] [list $head] $buffer $x $y $::csu_delay_cell
+    dict lappend ::csu_chains $name [$block findInst $buffer]
+  }
+}
+
+proc csu_delay_remove { name count } {
+  set block [ord::get_db_block]
+  for { set index 0 } { $index < $count } { incr index } {
+    set chain [dict get $::csu_chains $name]
+    set buffer [lindex $chain end]
+    set upstream [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if { [$iterm getInst] ne $buffer } {
+        $iterm disconnect
+        $iterm connect $upstream
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    dict set ::csu_chains $name [lrange $chain 0 end-1]
+  }
+}
+
+set roots [csu_branch_roots]
+set means [csu_branch_means $roots]
+if { [dict size $means] != [dict size $roots] } {
+  utl::error FLW 924 "[dict size $roots] clock branches, but arrivals for [dict size $means] only"
+}
+set targets [csu_targets $means]
+puts "CTS: [dict size $roots] branches, latest means $targets"
+
+# Each pass sets the chain lengths that the deficits ask for at the step
+# measured so far on each branch. The first step is a guess.
+set ::csu_chains {}
+set first $means
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set changed 0
+  dict for {name entry} $means {
+    lassign $entry clock mean count
+    set length [expr { [dict exists $::csu_chains $name] ? [llength [dict get $::csu_chains $name]] : 0 }]
+    set step $::env(CSU_BALANCE_STEP)
+    if { $length > 0 } {
+      set step [expr { max(([lindex $entry 1] - [lindex [dict get $first $name] 1]) / $length, 4.0) }]
+    }
+    set change [expr { int(round(([dict get $targets $clock] - $mean) / $step)) }]
+    if { $change > 0 } {
+      csu_delay_add $name [lindex [dict get $roots $name] 0] $change
+    } elseif { $change < 0 && $length > 0 } {
+      csu_delay_remove $name [expr { min(-$change, $length) }]
+    }
+    incr changed [expr { abs($change) > 0 && ($change > 0 || $length > 0) }]
+  }
+  puts "CTS: balance pass $pass, $changed chains changed"
+  if { $changed == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+  set means [csu_branch_means $roots]
+}
+
+puts [format "CTS: %-56s %5s %6s %8s %8s %6s" branch clock regs "before" "after" delays]
+set total 0
+dict for {name entry} $means {
+  lassign $entry clock mean count
+  set delays [expr { [dict exists $::csu_chains $name] ? [llength [dict get $::csu_chains $name]] : 0 }]
+  incr total $delays
+  puts [format "CTS: %-56s %5s %6d %8.1f %8.1f %6d" $name $clock $count \
+    [lindex [dict get $first $name] 1] $mean $delays]
+}
+foreach clock {clk clk_reg} {
+  set values {}
+  dict for {name entry} $means {
+    if { [lindex $entry 0] eq $clock } {
+      lappend values [lindex $entry 1]
+    }
+  }
+  if { [llength $values] > 0 } {
+    puts [format "CTS: %s branch means %.1f to %.1f ps after balancing" $clock \
+      [::tcl::mathfunc::min {*}$values] [::tcl::mathfunc::max {*}$values]]
+  }
+}
+puts "CTS: $total delay buffers of $::csu_delay_cell in front of gated branches"
+
+#--------------------------------------------------------------------------
+# Banks on their slice's branch
+#--------------------------------------------------------------------------
+
+# The banks' own buffers do not move the registers' arrivals, which are
+# therefore measured once.
+set register_arrival [lindex [csu_all_arrivals] 0]
 set banks {}
 foreach entry $csu_bank_clocks {
   lassign $entry inst_name pin net_name
@@ -147,9 +407,9 @@ dict for {inst_name pins} $banks {
   lassign [csu_branch $root] nets sinks
   set arrivals {}
   foreach sink $sinks {
-    set time [csu_arrival [csu_iterm_pin $sink]]
-    if { $time ne "" } {
-      lappend arrivals $time
+    set pin [get_full_name [csu_iterm_pin $sink]]
+    if { [dict exists $register_arrival $pin] } {
+      lappend arrivals [dict get $register_arrival $pin]
     }
   }
   if { [llength $arrivals] == 0 } {
@@ -173,9 +433,17 @@ dict for {inst_name pins} $banks {
   }
   set master [[ord::get_db] findMaster [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] $::csu_bank_gate]]
   set copy [odb::dbInst_create $block $master "csu_bank_gate_[$inst getId]"]
-  foreach pin {CLK ENA SE} {
+  foreach pin {ENA SE} {
     [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
+
+  # The copy takes the clock from above the slice's delay chain, so that
+  # the bank can lead.
+  set source [[$gate findITerm CLK] getNet]
+  if { [dict exists $::csu_chains [$gate getName]] && [llength [dict get $::csu_chains [$gate getName]]] > 0 } {
+    set source [[[lindex [dict get $::csu_chains [$gate getName]] end] findITerm A] getNet]
+  }
+  [$copy findITerm CLK] connect $source
   set net [odb::dbNet_create $block "csu_bank_gate_[$inst getId]_net"]
   $net setSigType CLOCK
   [$copy findITerm GCLK] connect $net
@@ -205,7 +473,7 @@ dict for {inst_name pins} $banks {
 }
 
 #--------------------------------------------------------------------------
-# 2. clk_reg balanced to the mean insertion of clk
+# clk_reg balanced to the mean insertion of clk
 #--------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -241,8 +509,13 @@ while { $core_insertion - $reg_insertion > $step / 2.0 && $added < 40 } {
 puts [format "CTS: %d buffers at the root of clk_reg, mean insertion now %.1f ps against %.1f ps" \
   $added $reg_insertion $core_insertion]
 
+# Trials stop here, before the constraints and repair.
+if { [info exists ::env(CSU_CTS_TRIAL)] } {
+  return
+}
+
 #--------------------------------------------------------------------------
-# 3. Constraints against the built trees
+# Constraints against the built trees
 #--------------------------------------------------------------------------
 
 source $::env(CSU_SDC)
@@ -251,16 +524,20 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency
 
 #--------------------------------------------------------------------------
-# 4. Scan chains in order of clock arrival
+# Scan chains in order of clock arrival
 #--------------------------------------------------------------------------
 
 source $::env(CSU_FLOW)/scan_reorder.tcl
 
 #--------------------------------------------------------------------------
-# 5. Repair and legalization
+# Repair and legalization
 #--------------------------------------------------------------------------
 
+# The kit's delay cells are barred with every other fractional size, but
+# one of them holds a path as long as two or three BUFx2 for less area.
+unset_dont_use $::env(CSU_HOLD_CELLS)
 repair_timing_helper
+set_dont_use $::env(CSU_HOLD_CELLS)
 global_connect
 
 set result [catch { detailed_placement } msg]

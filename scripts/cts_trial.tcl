@@ -42,6 +42,12 @@ clock_tree_synthesis {*}$args
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Branch balancing, banks and clk_reg as in the flow, without repair
+if { [info exists ::env(TRIAL_POST)] && $::env(TRIAL_POST) } {
+  set ::env(CSU_CTS_TRIAL) 1
+  source [file dirname [info script]]/../flow/cts_post.tcl
+}
+
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 foreach clock {clk clk_reg} {
@@ -63,9 +69,16 @@ foreach clock {clk clk_reg} {
 
 set buffers {}
 foreach inst [$block getInsts] {
-  if { [string match clkbuf* [$inst getName]] || [string match *clk*buf* [$inst getName]] } {
+  if { [regexp {^(clkbuf|clkload|csu_)} [$inst getName]] || [string match *clk*buf* [$inst getName]] } {
     dict incr buffers [[$inst getMaster] getName]
   }
 }
 puts "TRIAL buffers: $buffers"
+
+# Clock network power at SS with every clock toggling at its rate
+report_power
 report_clock_skew
+
+if { [info exists ::env(TRIAL_OUT)] } {
+  write_db $::env(TRIAL_OUT)
+}
