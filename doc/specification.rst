@@ -292,7 +292,11 @@ Every output comes from a flop at its edge. Every input reaches a flop at its ed
 Clock and Power
 ===============
 
-Each clock has one tree of BUFx12 from its south pin. The SRAM clock pins are detached before tree synthesis and then driven by a copy of their slice's clock gate, placed beside the bank, on the same clock, enable and test enable. The plan asked for the banks to be clocked about 50 ps ahead of the slice's flops, which meets the SRAM's input hold with few buffers. The slice's branch below its gate is only two buffer levels deep, so the banks are clocked 25 to 34 ps ahead at SS, and hold repair covers the rest. The ``clk_reg`` tree is balanced to the mean insertion of ``clk`` by buffers at its root, because the register file feeds the core's configuration.
+Each clock has one tree from its south pin. The tree builder runs without dummy loads and without its own delay buffers, and every tree buffer is then taken down to the smallest of BUFx4, BUFx5 and BUFx8 that keeps its output slew within 45 ps at SS, which leaves 15 ps of the 60 ps clock pin limit at TT. The builder balances each gated net on its own, so the gated branches of one clock arrive at different times. Each branch whose mean insertion lies below the latest branch of its clock, counting branches of 8 registers or more, gets a chain of BUFx2 in front of its gate, about 18 ps a step at SS. The ungated registers of each clock count as one branch, with the chain in front of their tree's first buffer.
+
+The SRAM clock pins are detached before tree synthesis and then driven by a copy of their slice's clock gate, placed beside the bank, on the same enable and test enable. The copy takes its clock from above the slice's delay chain, so that the bank is clocked about 50 ps ahead of the slice's flops, which meets the SRAM's input hold with few buffers, and buffers behind the copy take up any excess lead. The ``clk_reg`` tree is balanced to the mean insertion of ``clk`` by buffers at its root, because the register file feeds the core's configuration.
+
+Hold is repaired to 12 ps at FF after the tree and again at global routing, because routing took up to 10.6 ps from paths repaired to 15 ps in release 1.0. The repair may use the kit's delay cell HB4xp67, which adds about 28 ps at FF where BUFx2 adds 11 ps.
 
 Clock gates are ``csu_clock_gate`` wrappers. Every ICG, including those that synthesis makes for register enables, has its test enable on ``scan_en``, so that shift reaches every flop. The front end, each lane, each slice and the readout have their own gate, and synthesis gates every register enable. When the block waits, only the control, the input buffer's valid and the register file are clocked.
 

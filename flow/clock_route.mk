@@ -50,9 +50,11 @@ export CSU_BALANCE_STEP     = 18
 # 54 mm for 390 fewer hold buffers (run record R6).
 export CSU_SCAN_WINDOW        = 3
 
-# Margins of repair in ps, against the sign-off's own extraction
+# Margins of repair in ps, against the sign-off's own extraction. Routing
+# took up to 10.6 ps of hold from paths repaired to 15 ps in R7 (a scan
+# input, slice reads into the readout, bank inputs), so hold keeps 12.
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 12
 
 # Hold repair after the tree and at global routing may use this delay
 # cell (cts_post.tcl, grt_pre.tcl).
