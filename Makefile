@@ -198,7 +198,7 @@ utilization-final: final
 CLOCK_SPEF ?= build/signoff/full/parasitics
 
 clock-report: final
-	@for corner in SS FF; do \
+	@for corner in SS TT FF; do \
 	  REPORT_ODB=$(RESULTS)/$(FINAL_STAGE).odb REPORT_SPEF=$(CLOCK_SPEF)/$$corner.spef REPORT_CORNER=$$corner \
 	    $(MEASURE) scripts/clock_report.tcl | tee $(REPORTS)/clock_report_$$corner.txt || exit 1; \
 	done

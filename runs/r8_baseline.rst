@@ -271,14 +271,6 @@ Units
   u_slice.u_acc_slice/u_clock_gate               8       2.1   0.69   0.53   0.82   0.43
   clkbuf_* (300 lines)                         855     195.9
 
-Not Run and Unchecked
-=====================
-
-* Power was measured at TT only, as sign-off measures it. Its activity comes from a run without cell delays, so glitch power is left out of every figure.
-* The register clock-pin split is an estimate that rests on the kit's state-dependent clock pin tables. It was not compared with another tool.
-* Clock-net membership rests on the signal type of the database's nets, as the hold buffer report's does. Every cell with a tree builder's name is on a clock net, and the split stops on one that is not.
-* The units table gives cells and area only, not power by unit.
-
 Hold Buffers by Class
 =====================
 
@@ -506,3 +498,11 @@ Every one of the 9,394 registers and 16 bank clock pins lies on one of the 97 br
 The repeaters above the gates that lead to no free register (the trunk and the tree builder's delay buffers) are counted in no branch, and neither are dummy loads, because the walk goes up from the clock pins.
 
 ``make clock-branches-fault`` and ``make hold-buffers-fault``, named with ``-f`` and the same settings, then ran each script on damaged inputs, and every case failed with the message it must: a wrong SPEF path, an empty database, and an FF report without one slice's row for the clock branches, and a wrong SPEF path, a buffer whose loads are cut (``REPORT_FAULT=dangling``) and the FF report in place of the joined one for the hold buffers.
+
+Not Run and Unchecked
+=====================
+
+* Power was measured at TT only, as sign-off measures it. Its activity comes from a run without cell delays, so glitch power is left out of every figure.
+* The register clock-pin split is an estimate that rests on the kit's state-dependent clock pin tables. It was not compared with another tool.
+* Clock-net membership rests on the signal type of the database's nets, as the hold buffer report's does. Every cell with a tree builder's name is on a clock net, and the split stops on one that is not.
+* The units table gives cells and area only, not power by unit.

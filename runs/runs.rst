@@ -127,3 +127,7 @@ The records of the runs are:
 * ``r5_first_signoff.rst``: routing and the first full sign-off run, with the layout picture and its misses. Its figures are in ``signoff.csv``.
 * ``r6_closure.rst``: the closure run, with clock gates on one level, the planned ``scan_en`` tree, chains ordered by clock arrival, the tree, routing and the full sign-off of the finished database.
 * ``r7_release.rst``: the run of release 1.0: ``make signoff`` from a fresh clone, the ECO stage's threshold swaps, SIGNOFF PASS, the hand-off views and their read-back. ``signoff.csv`` holds its figures.
+* ``r8_baseline.rst``: release 1.0's database split by cause (power at full load and idle, leakage, units, hold buffers by class and branch pair, gated branches), the baseline of release 1.1.
+* ``r8_ir_drop.rst``: the flow's and sign-off's static IR drop on release 1.0's database, traced factor by factor.
+* ``r9_tree_trials.rst``: the tree trials on release 1.0's placed database that chose release 1.1's tree stage (downsized buffers, balanced gated branches, delay-cell hold repair).
+* ``r10_release.rst``: the run of release 1.1: ``make signoff`` from a fresh clone, its figures beside release 1.0's by cause, the hand-off views and what was missed. ``signoff.csv`` holds its figures.
