@@ -257,11 +257,181 @@ proc vt_swap { margin guard report_file } {
   return [llength $swaps]
 }
 
+
+#--------------------------------------------------------------------------
+# Delay-cell swap
+#--------------------------------------------------------------------------
+
+# A hold miss is first repaired by swapping a BUFx2 or BUFx3 of the failing
+# path to the kit's delay cell of the same size (HB2xp67, HB3xp67). The
+# delay cell's input pin covers the buffer's, but its output pin keeps
+# only the buffer's right-hand bar, so a swap is made only where every M1
+# via of the output net inside the cell lands on the delay cell's own
+# output pin. The wires then stay as routed. A swap is kept only where the
+# cell's pins keep ECO_SETUP_MARGIN of setup slack. Swaps go on until the
+# worst hold slack of every corner reaches ECO_HOLD_MARGIN.
+
+proc delay_twin { master } {
+  if { ![regexp {^BUFx([23])_ASAP7_75t_(L|SL)$} [$master getName] -> size vt] } {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster HB${size}xp67_ASAP7_75t_$vt]
+  if { $twin eq "NULL" || [get_lib_cells -quiet */[$twin getName]] eq "" } {
+    return ""
+  }
+  if { [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] } {
+    return ""
+  }
+  return $twin
+}
+
+# Whether every M1 via of the output net inside the instance lands on the
+# twin's output pin at the instance's place and orientation
+proc vias_fit { inst twin } {
+  set wire [[[$inst findITerm Y] getNet] getWire]
+  set orient [$inst getOrient]
+  if { $wire eq "NULL" || $orient ni {R0 MX} } {
+    return 0
+  }
+  set box [$inst getBBox]
+  set height [expr { [$box yMax] - [$box yMin] }]
+  set rects {}
+  foreach mpin [[$twin findMTerm Y] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if { [[$shape getTechLayer] getName] ne "M1" } {
+        continue
+      }
+      set low  [$shape yMin]
+      set high [$shape yMax]
+      if { $orient eq "MX" } {
+        set low  [expr { $height - [$shape yMax] }]
+        set high [expr { $height - [$shape yMin] }]
+      }
+      lappend rects [list [expr { [$box xMin] + [$shape xMin] }] [expr { [$box yMin] + $low }] \
+                          [expr { [$box xMin] + [$shape xMax] }] [expr { [$box yMin] + $high }]]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {}
+  set inside 0
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint] 0 1]
+      continue
+    }
+    if { $op != $::odb::dbWireDecoder_TECH_VIA || [llength $point] != 2
+         || [[[$decoder getTechVia] getBottomLayer] getName] ne "M1" } {
+      continue
+    }
+    lassign $point x y
+    if { $x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax] } {
+      continue
+    }
+    incr inside
+    set fits 0
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+        set fits 1
+      }
+    }
+    if { !$fits } {
+      return 0
+    }
+  }
+  return [expr { $inside > 0 }]
+}
+
+proc worst_hold { } {
+  set worst 1e30
+  foreach corner $::env(CORNERS) {
+    set worst [expr { min($worst, [sta::worst_slack -scene $corner -min]) }]
+  }
+  return $worst
+}
+
+# Least setup slack over the pins of an instance (ps)
+proc setup_slack { instance } {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $instance] {
+    set slack [get_property $pin slack_max]
+    if { [string is double -strict $slack] } {
+      set worst [expr { min($worst, $slack) }]
+    }
+  }
+  return $worst
+}
+
+proc delay_swap { margin setup_margin report_file } {
+  set swaps {}
+  set tried {}
+  set channel [open $report_file w]
+  puts $channel "# Delay-cell swaps of the ECO stage: instance, from, to, hold slack before (ps)"
+  for { set round 1 } { $round <= 50 } { incr round } {
+    if { [worst_hold] >= $margin } {
+      break
+    }
+    set this_round 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
+                        -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin is_port] } {
+          continue
+        }
+        set instance [get_cells -of_objects $pin]
+        set inst_name [get_full_name $instance]
+        if { [dict exists $tried $inst_name] } {
+          continue
+        }
+        dict set tried $inst_name 1
+        set inst [sta::sta_to_db_inst $instance]
+        if { ![swappable $inst] } {
+          continue
+        }
+        set master [$inst getMaster]
+        set twin [delay_twin $master]
+        if { $twin eq "" || ![vias_fit $inst $twin] } {
+          continue
+        }
+        set slack [get_property $path_end slack]
+        replace_cell $instance [lindex [get_lib_cells */[$twin getName]] 0]
+        if { [setup_slack $instance] < $setup_margin } {
+          replace_cell $instance [lindex [get_lib_cells */[$master getName]] 0]
+          continue
+        }
+        lappend swaps [list $inst_name [$master getName] [$twin getName]]
+        puts $channel [format "%s %s %s %.2f" $inst_name [$master getName] [$twin getName] $slack]
+        incr this_round
+        break
+      }
+    }
+    if { $this_round == 0 } {
+      break
+    }
+  }
+  puts $channel [format "# %d swaps, worst hold slack %.2f ps" [llength $swaps] [worst_hold]]
+  close $channel
+  utl::info FLW 968 [format "ECO: %d buffers swapped to delay cells, worst hold slack %.2f ps" \
+                       [llength $swaps] [worst_hold]]
+  return [llength $swaps]
+}
+
 # ECO_SWAP=0 leaves the repair to placement and routing alone (eco-fault).
 set swapped 0
 if { $::env(ECO_SWAP) && [worst_setup] < $::env(ECO_SETUP_MARGIN) } {
   set swapped [vt_swap $::env(ECO_SETUP_MARGIN) \
                        $::env(ECO_HOLD_GUARD) ${report}_swaps.rpt]
+  violations ${report}_swapped.rpt
+}
+
+if { $::env(ECO_SWAP) && [worst_hold] < $::env(ECO_HOLD_MARGIN) } {
+  incr swapped [delay_swap $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) ${report}_delay_swaps.rpt]
   violations ${report}_swapped.rpt
 }
 set after_swap [figures]

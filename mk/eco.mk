@@ -25,12 +25,16 @@ ECO_SETUP_MARGIN := 3
 ECO_HOLD_GUARD   := 10
 ECO_SWAP         := 1
 
+# Delay-cell swaps go on until the worst hold slack of each corner reaches
+# ECO_HOLD_MARGIN (ps), which covers rounding between the two extractions.
+ECO_HOLD_MARGIN  := 2
+
 ECO_INPUTS      := mk/eco.mk flow/eco.tcl flow/clock_route.mk constraints/csu.sdc
 
 ECO_RUN = ECO_SDC=$(CURDIR)/constraints/csu.sdc \
           ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
           ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) \
-          ECO_SWAP=$(ECO_SWAP) \
+          ECO_SWAP=$(ECO_SWAP) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
           $(ORFS) $(TWO_CORNERS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 
 # The flow's GDS merge reads 6_final.def by name. The same script is run on
