@@ -7,17 +7,17 @@ csu,bench_readout_cycles_per_beat,1
 csu,bench_updates_per_cycle,4
 csu,bench_workload_end_ns,4606.35
 csu,bench_workload_start_ns,129.35
-csu,cell_area_um2,12426.3
+csu,cell_area_um2,12171.4
 csu,core_area_um2,29589.2
 csu,die_area_um2,31106.5
 csu,excepted_endpoints,8
 csu,exceptions,4
-csu,hold_slack_ns,0.004363
+csu,hold_slack_ns,0.002175
 csu,max_delays_ns,0.4
 csu,period_ns,0.889
-csu,power_mw,46.0296
-csu,setup_slack_ns,0.030218
+csu,power_mw,43.9226
+csu,setup_slack_ns,0.030557
 csu,synth_cells,92961
 csu,timed_endpoints,40688
 csu,update_slots_per_atom,64
-csu,wire_length_um,386988
+csu,wire_length_um,385818
