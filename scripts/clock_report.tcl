@@ -365,7 +365,9 @@ puts ""
 # The branch of a bank pin starts at the first net above it that is not
 # driven through buffers or inverters, normally the output of the slice's
 # clock gate. The bank may hang on its own copy of that gate instead, so
-# the outputs of every gate with exactly the same inputs join the branch.
+# the outputs of every gate with the same enable and test enable join the
+# branch. The clock input is not compared, because the copy takes its
+# clock from above the delay chain in front of the slice's gate.
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -386,7 +388,13 @@ proc input_nets { inst } {
 }
 
 proc signature { inst } {
-  return [lsort [lmap {pin net} [input_nets $inst] { list $pin [$net getName] }]]
+  set result {}
+  foreach {pin net} [input_nets $inst] {
+    if { $pin ne "CLK" } {
+      lappend result [list $pin [$net getName]]
+    }
+  }
+  return [lsort $result]
 }
 
 proc branch_roots { net } {
@@ -408,7 +416,8 @@ proc branch_roots { net } {
 
   set roots [dict create [$net getName] $net]
   set wanted [signature $gate]
-  foreach iterm [[lindex $inputs 1] getITerms] {
+  set shared [expr { [dict exists $inputs ENA] ? [dict get $inputs ENA] : [lindex $inputs 1] }]
+  foreach iterm [$shared getITerms] {
     set other [$iterm getInst]
     if { [$other getId] == [$gate getId] || [signature $other] ne $wanted } {
       continue
