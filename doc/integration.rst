@@ -4,7 +4,7 @@ Charge Spreader Integration Notes
 
 .. sectnum::
 
-The charge spreader (``csu``) is a flat ASAP7 hard macro of 200.016 x 155.52 um with one supply pair, two clocks from one source, and three interfaces on three edges. It takes atoms from the pair-list block at its west edge, streams the finished charge mesh to the FFT block at its east edge, and is configured over AXI4-Lite at its north edge. The chip carries eight copies, one per simulation replica. These notes give what the chip top level must provide and what it receives. Figures that come from a run name it. R7 is the run of release 1.0, whose ``make signoff`` from a fresh clone ended SIGNOFF PASS, and whose database ``7_eco`` the views are written from.
+The charge spreader (``csu``) is a flat ASAP7 hard macro of 200.016 x 155.52 um with one supply pair, two clocks from one source, and three interfaces on three edges. It takes atoms from the pair-list block at its west edge, streams the finished charge mesh to the FFT block at its east edge, and is configured over AXI4-Lite at its north edge. The chip carries eight copies, one per simulation replica. These notes give what the chip top level must provide and what it receives. Figures that come from a run name it. R10 is the run of release 1.1, whose sign-off ended SIGNOFF PASS, and whose database ``7_eco`` the views are written from. R7 was the run of release 1.0.
 
 Pins and Neighbours
 ===================
@@ -78,17 +78,17 @@ The block's own trees start at the two pins. The following table gives their ins
      - FF
      - Run
    * - ``clk`` mean insertion
-     - 278.2 ps
-     - 165.9 ps
-     - R7
+     - 377.6 ps
+     - 208.4 ps
+     - R10
    * - ``clk`` skew over all registers
-     - 73.8 ps
-     - 44.6 ps
-     - R7
+     - 47.0 ps
+     - ⟨FFSKEW⟩
+     - R10
    * - ``clk_reg`` mean insertion after the mean of ``clk``
-     - -4.1 ps
-     - +1.9 ps
-     - R7
+     - +25.2 ps
+     - +28.7 ps
+     - R10
 
 Resets
 ======
@@ -191,23 +191,23 @@ The block has one supply pair, VDD and VSS, and both pins are straps on M9. Its 
      - Value
      - Run
    * - power at full load (sustained workload), of which banks
-     - 46.03 mW, 13.09 mW
-     - R7
+     - 43.92 mW, 13.09 mW
+     - R10
    * - current at full load, at 0.70 V
-     - 65.8 mA
-     - R7
+     - 62.7 mA
+     - R10
    * - power when idle, of which banks
-     - 14.61 mW, 13.03 mW
-     - R7
+     - 14.59 mW, 13.03 mW
+     - R10
    * - current when idle, at 0.70 V
-     - 20.9 mA
-     - R7
+     - 20.8 mA
+     - R10
    * - static drop inside the block at full load, from the M9 pins
-     - 1.60% (11.2 mV)
-     - R7
+     - 1.61% (11.3 mV)
+     - R10
    * - share of the 3% left for the chip grid up to the M9 pins
-     - 1.40% (9.8 mV)
-     - R7
+     - 1.39% (9.7 mV)
+     - R10
 
 The drops of the block and of the chip grid add, and together they must stay within 3% of the supply on each rail. The chip grid's share is what the block's own drop leaves, so it shrinks if a later run of the block has a larger drop. The bank power in these figures is an estimate (section 8).
 
@@ -229,14 +229,14 @@ The block has full scan, with 16 chains as the following table gives. No chain c
      - ``clk``
      - 599 or 600
      - ``scan_in[14:0]``, ``scan_out[14:0]``
-     - R7
+     - R10
    * - 15
      - ``clk_reg``
      - 407
      - ``scan_in[15]``, ``scan_out[15]``
-     - R7
+     - R10
 
-The chains hold 9,394 flops in all (R7). Each chain is ordered by falling clock arrival, so its order comes from the netlist of the run, not from placement alone. They shift at 100 MHz, with both clocks at 10 ns and their rising edges coincident, and ``scan_en`` at 1. ``scan_en`` switches only between shift and capture and takes the whole period to reach every flop and clock gate. In functional operation ``scan_en`` must be held at 0, ``scan_in`` must be driven to a fixed level, and ``scan_out`` carries the last flop of each chain, which toggles with the function.
+The chains hold 9,394 flops in all (R10). Each chain is ordered by falling clock arrival, so its order comes from the netlist of the run, not from placement alone. They shift at 100 MHz, with both clocks at 10 ns and their rising edges coincident, and ``scan_en`` at 1. ``scan_en`` switches only between shift and capture and takes the whole period to reach every flop and clock gate. In functional operation ``scan_en`` must be held at 0, ``scan_in`` must be driven to a fixed level, and ``scan_out`` carries the last flop of each chain, which toggles with the function.
 
 Views
 =====
@@ -375,7 +375,7 @@ Read-back
 
 ``make handoff-check-fault`` damages a copy of the views three times and must see the check fail each time, in the named step and on the damaged pin: 30 ps more setup on ``mesh_ready`` in the late SS view (timing), an early clock to output of ``s_axil_wready`` 30 ps later in the early SS view (timing), and ``atom_valid`` left out of the abstract (abstract).
 
-The following table compares the timing views with the block's own timing, from ``make handoff`` and ``make handoff-check`` on the ECO stage's database (``7_eco``) of run R7, commit c194ecc, with the SPEF of that database. Setup and hold are at the pin, clock to output runs from the clock pin to the output pin at 4 fF, and all figures are in ps. Late figures are read from the late view and early figures from the early view. Each entry is the worst port of its group at that corner, and the last column is the largest difference over all ports of the group at either corner. The table is written by ``scripts/handoff_compare.py`` (``build/handoff_check/clean/comparison.rst``).
+The following table compares the timing views with the block's own timing, from ``make handoff`` and ``make handoff-check`` on the ECO stage's database (``7_eco``) of run R10, commit f710306, with the SPEF of that database. Setup and hold are at the pin, clock to output runs from the clock pin to the output pin at 4 fF, and all figures are in ps. Late figures are read from the late view and early figures from the early view. Each entry is the worst port of its group at that corner, and the last column is the largest difference over all ports of the group at either corner. The table is written by ``scripts/handoff_compare.py`` (``build/handoff_check/clean/comparison.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -390,144 +390,145 @@ The following table compares the timing views with the block's own timing, from 
      - Largest difference
    * - ``atom_valid``, ``atom_data``, ``atom_last``
      - setup at the pin
-     - 95.2
-     - 95.2
-     - 56.9
-     - 56.9
+     - -22.1
+     - -22.1
+     - -4.7
+     - -4.7
      - 0.00
    * - ``atom_valid``, ``atom_data``, ``atom_last``
      - hold at the pin
-     - 191.0
-     - 191.0
-     - 123.9
-     - 123.9
+     - 269.0
+     - 269.0
+     - 159.7
+     - 159.7
      - 0.00
    * - ``atom_ready``
      - clock to output, late
-     - 520.9
-     - 521.0
-     - 298.8
-     - 298.7
-     - 0.06
+     - 618.5
+     - 618.6
+     - 349.7
+     - 349.7
+     - 0.08
    * - ``atom_ready``
      - clock to output, early
-     - 438.0
-     - 438.0
-     - 257.8
-     - 257.8
-     - 0.02
+     - 529.8
+     - 529.9
+     - 306.4
+     - 306.4
+     - 0.09
    * - ``mesh_valid``, ``mesh_data``, ``mesh_last``
      - clock to output, late
-     - 534.3
-     - 534.3
-     - 308.5
-     - 308.5
-     - 0.13
+     - 624.8
+     - 624.8
+     - 353.5
+     - 353.5
+     - 0.12
    * - ``mesh_valid``, ``mesh_data``, ``mesh_last``
      - clock to output, early
-     - 343.4
-     - 343.4
-     - 204.3
-     - 204.3
-     - 0.17
+     - 442.3
+     - 442.3
+     - 243.9
+     - 243.9
+     - 0.19
    * - ``mesh_ready``
      - setup at the pin
-     - 128.7
-     - 128.7
-     - 65.1
-     - 65.1
+     - 24.1
+     - 24.1
+     - 24.3
+     - 24.3
      - 0.00
    * - ``mesh_ready``
      - hold at the pin
-     - 191.8
-     - 191.8
-     - 117.5
-     - 117.5
+     - 278.9
+     - 278.9
+     - 154.3
+     - 154.3
      - 0.00
    * - AXI4-Lite inputs
      - setup at the pin
-     - -63.8
-     - -63.8
-     - -50.3
-     - -50.3
+     - -123.8
+     - -123.8
+     - -87.4
+     - -87.4
      - 0.00
    * - AXI4-Lite inputs
      - hold at the pin
-     - 177.7
-     - 177.7
-     - 119.6
-     - 119.6
+     - 302.3
+     - 302.3
+     - 182.7
+     - 182.7
      - 0.00
    * - AXI4-Lite outputs
      - clock to output, late
-     - 560.1
-     - 560.1
-     - 315.7
-     - 315.7
+     - 687.9
+     - 687.9
+     - 383.9
+     - 383.9
      - 0.06
    * - AXI4-Lite outputs
      - clock to output, early
-     - 371.2
-     - 371.2
-     - 218.1
-     - 218.1
+     - 497.2
+     - 497.3
+     - 285.7
+     - 285.7
      - 0.12
    * - ``scan_in``
      - setup at the pin
-     - -97.3
-     - -97.3
-     - -48.3
-     - -48.3
+     - -144.4
+     - -144.4
+     - -72.4
+     - -72.4
      - 0.00
    * - ``scan_in``
      - hold at the pin
-     - 206.5
-     - 206.5
-     - 124.7
-     - 124.7
+     - 348.9
+     - 348.9
+     - 193.5
+     - 193.5
      - 0.00
    * - ``scan_out``
      - clock to output, late
-     - 534.2
-     - 534.2
-     - 313.2
-     - 313.2
-     - 0.23
+     - 696.8
+     - 696.8
+     - 395.3
+     - 395.3
+     - 0.15
    * - ``scan_out``
      - clock to output, early
-     - 365.6
-     - 365.7
-     - 211.9
-     - 212.0
-     - 0.16
+     - 475.8
+     - 475.9
+     - 259.5
+     - 259.4
+     - 0.18
    * - ``clk`` pin
      - insertion early
-     - 213.5
-     - 213.5
-     - 124.6
-     - 124.6
+     - 292.6
+     - 292.6
+     - 158.8
+     - 158.8
      - 0.00
    * - ``clk`` pin
      - insertion late
-     - 302.9
-     - 302.9
-     - 182.7
-     - 182.7
+     - 390.6
+     - 390.6
+     - 227.1
+     - 227.1
      - 0.00
    * - ``clk_reg`` pin
      - insertion early
-     - 254.0
-     - 254.0
-     - 156.0
-     - 156.0
+     - 384.1
+     - 384.1
+     - 227.3
+     - 227.3
      - 0.00
    * - ``clk_reg`` pin
      - insertion late
-     - 292.9
-     - 292.9
-     - 179.9
-     - 179.9
+     - 417.9
+     - 417.9
+     - 246.0
+     - 246.0
      - 0.00
+
 
 Memory Estimates
 ================

@@ -113,8 +113,35 @@ Every flow run that decided something is listed below, with the stage it reached
      - +4.4
      - 98,388
      - 12,426
+   * - R9 (F1)
+     - 4c95190
+     - global route
+     - flow
+     - n/a
+     - n/a
+     - n/a
+     - 96,533
+     - n/a
+   * - R10
+     - efea814
+     - clock tree
+     - flow
+     - +11.9
+     - 0
+     - +11.6
+     - 96,012
+     - n/a
+   * - R10
+     - f710306
+     - ECO stage, sign-off
+     - func
+     - +30.6
+     - 0
+     - +2.2
+     - 96,194
+     - 12,171
 
-Cells are synthesized cells at global placement and placed cells (taps excluded) after detailed placement and later stages. R2 was an intermediate netlist whose counts were not kept.
+Cells are synthesized cells at global placement and placed cells (taps excluded) after detailed placement and later stages. R2 was an intermediate netlist whose counts were not kept. R9's F1 is the tree trial with the flow's own tree stage (cells after that stage, on R7's placed database), whose timing after global routing was not measured. R10's worst hold is at SS (+5.2 ps at FF).
 
 Records
 =======

@@ -4,46 +4,69 @@ The charge spreader spreads point charges onto the periodic 3-D charge mesh of o
 
 <img src="runs/images/routed_layout.png" alt="Routed design" width="360">
 
-The picture is the routed design of release 1.0 (run R7, commit c194ecc), with the fill cells in grey. The banks stand in facing pairs along the north and south edges, the front end fills the west, and the lanes, slices and readout fill the centre band.
+The picture is the routed design of release 1.1 (run R10, commit f710306), with the fill cells in grey. The banks stand in facing pairs along the north and south edges, the front end fills the west, and the lanes, slices and readout fill the centre band.
 
 ## Status
 
-**Release 1.0 is commit e439f67. Status: signed off (SIGNOFF PASS).** The release holds the sources and flow of commit c194ecc, on which `make signoff` ran once from a fresh clone with an empty build folder (run R7, runs/r7_release.rst), and the `runs/signoff.csv` that this run recorded. The run built the block from the sources to the ECO stage's GDS and ended `SIGNOFF PASS csu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with every project script passing (`signoff: 9 passed, 0 failed`). On the release commit, `signoff run signoff/csu.toml --release` then ended `SIGNOFF PASS csu: 29 passed` with the release bars, and `make handoff`, `make handoff-check` and `make handoff-check-fault` built the views into `build/handoff/` and read them back as the top level reads them. `make model` ran once on c194ecc (8 passed, 0 failed). `signoff/pending` is empty and has been removed. The open items below are weaknesses and estimates that no limit fails.
+**Release 1.1 is commit e0ee03e. Status: signed off (SIGNOFF PASS), with three of its own power and area targets missed.** Release 1.1 recovers standard-cell power and area of release 1.0 at the same RTL, outline, pins, clocks, constraints and limits. Its tree stage builds the clock trees of smaller buffers, balances the gated branches against each other and repairs hold with the kit's delay cell (runs/r9_tree_trials.rst). Run R10 (runs/r10_release.rst) built it in two fresh clones with empty HOME folders: `make signoff` on commit efea814 built the block to the finish stage, where one path missed hold by 0.25 ps, and the ECO stage's placement and routing repair did not converge. Commit f710306 added the ECO stage's delay-cell swap, and `make signoff` ran again in a fresh clone of it with the first clone's build folder, whose stages up to the finish have the same inputs at both commits. It swapped one buffer, kept every wire, and ended `SIGNOFF PASS csu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every project script passed but the clock report, which failed on a fault of its own and passed at SS, TT and FF after its fix (commit 98a10aa). ⟨RELEASELINE⟩ `make handoff`, `make handoff-check` and `make handoff-check-fault` built the views into `build/handoff/` and read them back (HANDOFF-CHECK PASS, and every fault caught). Release 1.1 is commit f710306 with the figures recorded in `runs/signoff.csv`, the missed targets in `signoff/pending` and the clock report's fix. The missed targets are in the table of release targets below.
+
+| Release | Commit | Run | Verdict | Content |
+|---|---|---|---|---|
+| 1.1 | e0ee03e | R10 | signed off (SIGNOFF PASS); power, hold cell and placed cell targets missed | power and area recovery: downsized and balanced clock trees, delay-cell hold repair, early and late timing views |
+| 1.0 | e439f67 | R7 | signed off (SIGNOFF PASS) | first release |
+
+Each release builds from its own commit: `make signoff` there needs only the installed tools. On commit e439f67, `signoff lock` passes against the current locked files (LOCK PASS, 21 December 2026), so release 1.0 still builds and signs off as it did in R7.
 
 The block is flat, with no hardened partition, so flat timing across a hierarchy does not apply to it: sign-off times the whole layout at once.
 
 ## Targets and results
 
-The table gives each target of the specification against the figure measured in run R7 (runs/r7_release.rst, `make signoff` on commit c194ecc, figures in runs/signoff.csv), unless another run is named.
+The table gives each target of the specification against the figures of run R10 (runs/r10_release.rst, `make signoff` on commit f710306, figures in runs/signoff.csv) and, beside them, those of release 1.0's run R7, unless another run is named.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.1 (R10) | Release 1.0 (R7) |
 |---|---|---|---|
-| Core clock at SS | 889 ps | setup slack +30.2 ps in mode func at SS (+155.9 ps at TT, +216.7 ps at FF, +275.0 ps in mode shift at SS) | R7 |
-| Hold | met at every corner | +4.4 ps at FF, +7.3 ps at SS, +6.4 ps at TT | R7 |
-| Register clock | 1778 ps, 2:1 with `clk` | timed as a generated clock in the same run; met | R7 |
-| Atom, mesh, AXI port budgets | 400, 355, 890 ps | `sdc` and `constrained` pass, and no port path misses | R7 |
-| Port-register skew | 5% of the period (44.45 ps) | 33.6 ps at SS, 25.7 ps at TT, 22.2 ps at FF | R7 |
-| Clock pin slew at TT | 60 ps | 38.7 ps | R7 |
-| Slew, capacitance, fanout | Liberty's and the SDC's | met (`electrical`); worst slew 284 ps at FF against 320 ps | R7 |
-| Grid updates per cycle | 4 to 8 | 4 (LANES = 4) | R7, bench `test=workload` |
-| Update slots per atom | at most 64 | 16 cycles x 4 = 64 | R7 |
-| Readout rate | at most 1.0 cycle per 256-bit beat | 1.0 | R7 |
-| Size | the size measured at LANES = 4 (specification, section Size), ceiling 100,000 | 92,961 synthesized; 98,388 placed, of which 3,582 hold buffers | R7 |
-| Outline | die_area_um2 31,106 to 31,107, 1.3:1 | die 200.016 x 155.52 um, 31,106.5 um2 | R7 |
-| Starting utilization | 47% | 47.25% with taps; 50.06% after routing | `make utilization-floorplan`, `utilization-final` in R7 |
-| Routing layers | M1 to M7, M8 and M9 for power | no signal above M7; `routing` passes with no violation | R7 |
-| Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.60% (11.2 mV) on VSS, 1.32% on VDD | R7 |
-| SLVT share | at most 25% | 0.45% (443 of 98,388 cells) | `make clock-report` in R7 |
-| Standard-cell idle power | at most 15% of full load | 4.80% (1.58 mW over 32.94 mW) | `make power-idle power-ratio` in R7 |
-| DRC, LVS | no violation | both pass | R7 |
-| Scan | full scan, 16 chains | 9,394 scan flops in chains of 599 or 600 on `clk` and 407 on `clk_reg`; shift passes on every chain of `7_eco.v` | `make scan-shift` in R7 |
-| Equivalence, gate simulation | final netlist equals the synthesized one; bench passes on both | `equiv`, `rtl` and `gatesim` pass | R7 |
-| Coverage | 90% of lines and branches | 99.8% of lines (818 of 820) and 99.7% of branches (383 of 384) | R7 |
-| Mutants | 85% of all, 70% of control | 30 of 30 and 19 of 20 caught | R7 |
+| Core clock at SS | 889 ps | setup slack +30.6 ps in mode func at SS (+168.1 ps at TT, +230.9 ps at FF, +283.3 ps in mode shift at SS), with no threshold swap | setup slack +30.2 ps in mode func at SS (+155.9 ps at TT, +216.7 ps at FF, +275.0 ps in mode shift at SS) |
+| Hold | met at every corner | +2.2 ps at SS, +11.4 ps at TT, +5.2 ps at FF | +4.4 ps at FF, +7.3 ps at SS, +6.4 ps at TT |
+| Register clock | 1778 ps, 2:1 with `clk` | timed as a generated clock in the same run; met | met |
+| Atom, mesh, AXI port budgets | 400, 355, 890 ps | `sdc` and `constrained` pass, and no port path misses | the same |
+| Port-register skew | 5% of the period (44.45 ps) | 23.2 ps at SS, 24.0 ps at TT, 24.7 ps at FF | 33.6 ps at SS, 25.7 ps at TT, 22.2 ps at FF |
+| Clock pin slew at TT | 60 ps | 48.9 ps | 38.7 ps |
+| Slew, capacitance, fanout | Liberty's and the SDC's | met (`electrical`); worst slew 283 ps at SS against 320 ps | met; worst slew 284 ps at FF against 320 ps |
+| Grid updates per cycle | 4 to 8 | 4 (LANES = 4) | 4 |
+| Update slots per atom | at most 64 | 16 cycles x 4 = 64 | 64 |
+| Readout rate | at most 1.0 cycle per 256-bit beat | 1.0 | 1.0 |
+| Size | the size measured at LANES = 4 (specification, section Size), ceiling 100,000 | 92,961 synthesized; 96,194 placed | 92,961 synthesized; 98,388 placed |
+| Outline | die_area_um2 31,106 to 31,107, 1.3:1 | die 200.016 x 155.52 um, 31,106.5 um2 | the same |
+| Starting utilization | 47% | 47.25% with taps; 49.20% after routing | 47.25%; 50.06% after routing |
+| Routing layers | M1 to M7, M8 and M9 for power | no signal above M7; `routing` passes with no violation | the same |
+| Static IR drop | 3% per rail, 1.5 mW per SRAM | 1.61% (11.3 mV) on VSS, 1.35% on VDD | 1.60% (11.2 mV) on VSS, 1.32% on VDD |
+| SLVT share | at most 25% | 0.32% (`make clock-report` at SS) | 0.45% (443 of 98,388 cells) |
+| Standard-cell idle power | at most 15% of full load | 5.04% (1.55 mW over 30.84 mW) | 4.80% (1.58 mW over 32.94 mW) |
+| DRC, LVS | no violation | both pass | both pass |
+| Scan | full scan, 16 chains | 9,394 scan flops in chains of 599 or 600 on `clk` and 407 on `clk_reg`; shift passes on every chain of `7_eco.v` | the same |
+| Equivalence, gate simulation | final netlist equals the synthesized one; bench passes on both | `equiv`, `rtl` and `gatesim` pass | the same |
+| Coverage | 90% of lines and branches | 99.8% of lines and 99.7% of branches | 99.8% of lines and 99.7% of branches |
+| Mutants | 85% of all, 70% of control | 100% of all and 95% of control mutants caught (one control survivor) | 30 of 30 and 19 of 20 caught |
 
 Macro power is the 1.5 mW per bank that the requirements count, plus the leakage of the kit's placeholder view, so power and IR drop are estimates. Every SRAM timing figure rests on the kit's typical-only model with a 10% derate.
 
-The worst setup path at SS runs from the index unit's `charge_weight[15]` into the charge lane's `piece[95]` (+30.2 ps), and the worst hold path at FF from `scan_in[0]` to the first flop of chain 0 (+4.4 ps); runs/r7_release.rst quotes them.
+## Release 1.1 targets
+
+Release 1.1 set itself the following targets against release 1.0, each measured by the same command on the routed, signed-off database. Power is sign-off's `power` at full load with `signoff/csu.toml`'s settings, and the split by cause is `make power-split` (runs/r10_release.rst gives it beside R8's split of release 1.0).
+
+| Target | Limit | Release 1.1 (R10) | Release 1.0 (R7) | Met |
+|---|---|---|---|---|
+| Standard-cell power at full load | at most 30.30 mW (8% under R7) | 30.84 mW (6.4% under R7) | 32.94 mW | no, pending |
+| Standard-cell power idle | at most 1.58 mW | 1.55 mW | 1.58 mW | yes |
+| Standard-cell leakage at full load | no higher than R7's | 0.102 mW | 0.111 mW | yes |
+| Hold cells after routing | at most 1,000 | 1,563 | 3,582 | no, pending |
+| Placed cells | at most 95,400 | 96,194 | 98,388 | no, pending |
+| Standard-cell area | at most 12,180 um2 | 12,171.4 um2 | 12,426.3 um2 | yes |
+| Port registers, 10 ps of the 44.45 ps window to spare | at most 34.45 ps at SS, TT and FF | 23.2, 24.0 and 24.7 ps | 33.6, 25.7 and 22.2 ps | yes |
+| Sign-off | SIGNOFF PASS, setup at SS and hold at FF in both modes | SIGNOFF PASS; +30.6 ps and +5.2 ps | SIGNOFF PASS; +30.2 ps and +4.4 ps | yes |
+| SLVT share | under 2% | 0.32% | 0.45% | yes |
+
+Three targets were missed, each after several attempts (runs/r9_tree_trials.rst, runs/r10_release.rst), and they stand in `signoff/pending`. Power at full load fell by 2.11 mW, all of it in the clock network, whose tree buffers were downsized from BUFx12 to BUFx4, BUFx5 and BUFx8 and lost their dummy loads. What is left is the registers' own clock pins (about 6 mW), the logic and the repair buffers of placement, which the tree stage does not touch. Power recovery on paths with slack saved 0.01 mW and a looser slew target 0.06 mW more in the trials. The hold cells fell from 3,582 to 1,563 with balanced branches and the kit's delay cell HB4xp67, which does the work of two or three BUFx2. The rest lie on short paths that need them at any skew: the atom and scan inputs, whose minimum input delay is 0 ps, and the crossings between `clk` and `clk_reg`, whose hold uncertainty is 28 ps. A smaller margin than 12 ps would leave too little for the hold that routing took in R7 (up to 10.6 ps). The placed cells miss by what those hold cells add.
 
 ## RTL freeze and outline
 
@@ -59,14 +82,13 @@ The RTL is frozen at commit 1a61961: `rtl/` has not changed since. The outline w
 
 ## Open items
 
-None of these fails a limit; each is a weakness or an estimate that integration should know.
+None of these fails a limit of the specification. Each is a weakness, an estimate or a release 1.1 target that was missed.
 
-- The banks are clocked 17 to 26 ps ahead of their slice's flops at SS, not the planned 50 ps, because a slice's branch below its gate is only two buffer levels deep (R7 clock report).
-- 3,582 hold buffers remain after routing, of which 2,860 are on functional paths between gated branches whose means differ by up to 70 ps, and 614 on scan links (R7, `make hold-buffers`).
-- The port registers reach +33.6 ps at SS against the 34.45 ps that the clock report allows (the 44.45 ps window less the 10 ps it keeps free), so that margin is met by 0.85 ps only (R7).
-- The Liberty views give each output a single clock-to-output arc, so the early figure is overstated by up to 155 ps (`s_axil_wready` at SS, R7 hand-off check). The integration notes tell the top to use the block's own early figures. The views carry no derate and no uncertainty.
-- The ECO stage closed R6's setup miss by swapping 34 cells to SLVT, with no new wire. Its placement and routing repair did not run in the release build. `make eco-fault` (swaps off, routing cut after one iteration) took that path through 12 buffers, a DRT-1231 retry and one routing iteration in 74 min and about 33.5 GB, and failed on 630 violations as it must (R7); a full incremental route to zero violations has not been seen on this block.
-- The flow's own IR analysis (4.36% on VDD at SS, R7 finish stage) and sign-off's (1.32% on VDD, 1.60% on VSS) differ by about a factor of three; the difference was not traced, and the limit is judged on sign-off's figure.
+- The gated branches are balanced at the tree stage on estimated parasitics. After routing their means at SS span 360.3 to 415.0 ps, wider than the 22.7 ps of the tree stage (R10 clock report), and `clk_reg` arrives 25.2 ps after `clk` at SS, because the balance buffers at its root overshoot. The banks lead their slice's registers by 35.3 to 71.6 ps at SS against the planned 50 ps.
+- Hold after routing is thin at SS: +2.2 ps, on the scan input path that the ECO stage's delay-cell swap mended (R10). Input ports count their minimum delay of 0 ps from the register nearest the clock's mean, so a port path into a late branch is the first to miss.
+- Release 1.1's `make signoff` ran in two clones: the first built the block to the finish stage on commit efea814, and the second, on commit f710306 with the first one's build folder, ran the ECO stage and every sign-off step (runs/r10_release.rst). The stages up to the finish have the same inputs at both commits. No single `make signoff` has yet run from synthesis to its summary on the release commit.
+- The ECO stage repairs a setup miss by threshold swaps and a hold miss by delay-cell swaps, both without new wires, and only then by placement and routing. That last path ran in clone A of R10 for a hold miss and left 1,001 and 936 routing violations after two iterations of incremental detailed routing (56 min, 34.8 GB at most), so it was stopped. A full incremental route to zero violations has not been seen on this block.
+- The flow's finish stage still prints its own static drop (4.36% on VDD in R7), which uses the timer's default activity and the kit's bank view. runs/r8_ir_drop.rst traces it to sign-off's 1.32% and 1.60% step by step, and the limit is read against sign-off's figure, which counts the workload's activity and 1.5 mW per bank.
 - Surviving mutant: `u_front.u_index.advance` stuck at 1 where it enables the index unit's charge queue. The extra writes happen only while the transform holds the charge and the write pointer stands still, so they store the same value into a free entry, and no port-level test can see them. This rests on reasoning, not on a proof.
 
 ## Tools
@@ -77,15 +99,17 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, the power ratio script's own test, four-state reset simulation, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and `signoff --early`, the floorplan check on damaged inputs, utilization at the floorplan, and the scan shift simulation of the placed chains with its fault cases |
-| `make signoff` | the whole flow to the ECO stage's GDS, then the full `signoff run signoff/csu.toml` (recording `runs/signoff.csv`), the idle power, the power ratio, the clock report, utilization at the floorplan and after routing, scan shift on the final netlist, the four-state reset simulation and the hold buffer classes, with one summary; it fails if any step fails |
+| `make ci` | the test command of CI: model tests, the power ratio script's own test, the power split's fault cases, four-state reset simulation, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and `signoff --early`, the floorplan check on damaged inputs, utilization at the floorplan, and the scan shift simulation of the placed chains with its fault cases |
+| `make signoff` | the whole flow to the ECO stage's GDS, then the full `signoff run signoff/csu.toml` (recording `runs/signoff.csv`), the idle power, the power ratio, the clock report, utilization at the floorplan and after routing, scan shift on the final netlist, the four-state reset simulation, the gated branches, the hold buffer classes and pairs and the power split by cause, with one summary; it fails if any step fails |
 | `make place` | synthesis, floorplan, power grid and placement, each stage redone when its inputs' content changes |
 | `make final` | clock trees, routing, fill, GDS and the ECO stage (`make eco`), whose database `7_eco` is the one signed off |
 | `make signoff-full` | every check of `signoff run signoff/csu.toml` on the final layout, recording `runs/signoff.csv` |
-| `make clock-report` | insertion and skew by clock and by gated branch, port registers against the window less 10 ps, clock pin slew, bank lead and SLVT share at SS and FF |
+| `make clock-report` | insertion and skew by clock and by gated branch, port registers against the window less 10 ps, clock pin slew, bank lead and SLVT share at SS, TT and FF |
+| `make clock-branches`, `make hold-buffers` | every gated branch with its registers, levels, buffers and mean insertion at SS and FF, and the hold and repair buffers by class, the functional ones by branch pair |
+| `make power-split` | sign-off's power at full load and idle split by cause (clock network, registers, logic, hold and repair buffers, banks), leakage by threshold and the units, with `make power-split-fault` failing on damaged tables |
 | `make power-idle power-ratio` | the idle run's power from the same analysis, and the standard-cell idle over sustained ratio (at most 15%) |
 | `make scan-shift` | shift through every chain of the final netlist, with `make scan-shift-fault` failing on damaged chains |
-| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/` and their read-back by OpenSTA, OpenROAD and KLayout, with `make handoff-check-fault` failing on damaged views |
+| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/` (GDS, LEF, netlist, SPEF, SDC, and an early and a late Liberty view at SS and FF) and their read-back by OpenSTA, OpenROAD and KLayout, with `make handoff-check-fault` failing on damaged views |
 | `make model` | the Murphi models of the accumulate slice and the timestep sequence (outside CI) |
 
 `.ci/run` calls `make ci`. `build/` holds every generated file and is never committed.
