@@ -83,7 +83,7 @@ The block's own trees start at the two pins. The following table gives their ins
      - R10
    * - ``clk`` skew over all registers
      - 47.0 ps
-     - ⟨FFSKEW⟩
+     - 37.3 ps
      - R10
    * - ``clk_reg`` mean insertion after the mean of ``clk``
      - +25.2 ps

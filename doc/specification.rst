@@ -292,7 +292,7 @@ Every output comes from a flop at its edge. Every input reaches a flop at its ed
 Clock and Power
 ===============
 
-Each clock has one tree from its south pin. The tree builder runs without dummy loads and without its own delay buffers, and every tree buffer is then taken down to the smallest of BUFx4, BUFx5 and BUFx8 that keeps its output slew within 45 ps at SS, which leaves 15 ps of the 60 ps clock pin limit at TT. The builder balances each gated net on its own, so the gated branches of one clock arrive at different times. Each branch whose mean insertion lies below the latest branch of its clock, counting branches of 8 registers or more, gets a chain of BUFx2 in front of its gate, about 18 ps a step at SS. The ungated registers of each clock count as one branch, with the chain in front of their tree's first buffer.
+Each clock has one tree from its south pin. The tree builder runs without dummy loads, and every tree buffer is then taken down to the smallest of BUFx4, BUFx5 and BUFx8 that keeps its output slew within 45 ps at SS, which leaves 15 ps of the 60 ps clock pin limit at TT. The builder balances each gated net on its own, so the gated branches of one clock arrive at different times. Each branch whose mean insertion lies below the latest branch of its clock, counting branches of 8 registers or more, gets a chain of BUFx2 in front of its gate, about 18 ps a step at SS. The ungated registers of each clock count as one branch, with the chain in front of their tree's first buffer. The builder still adds about 40 delay buffers of its own above the gates, which the downsizing does not touch.
 
 The SRAM clock pins are detached before tree synthesis and then driven by a copy of their slice's clock gate, placed beside the bank, on the same enable and test enable. The copy takes its clock from above the slice's delay chain, so that the bank is clocked about 50 ps ahead of the slice's flops, which meets the SRAM's input hold with few buffers, and buffers behind the copy take up any excess lead. The ``clk_reg`` tree is balanced to the mean insertion of ``clk`` by buffers at its root, because the register file feeds the core's configuration.
 

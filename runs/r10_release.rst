@@ -10,7 +10,7 @@ Run
 R10 is the run of release 1.1. It ran in two fresh clones on the 15-core machine of 48 GB, on 21 December 2026, with empty HOME folders and the flow's pinned thread counts (8, and 12 for detailed routing).
 
 * Clone A: ``make signoff`` on commit efea814 with an empty build folder, from 00:48 UTC. It built the block to the finish stage's ``6_final``. There sign-off and the ECO stage both read one hold miss: -0.25 ps at SS from ``scan_in[8]`` to the SI pin of ``u_ctrl/timestep_count[4]``, in both modes (``signoff run --only timing`` on ``6_final``). The ECO stage then took its placement and routing path: 36 hold buffers and 72 nets to route. Its incremental detailed routing left 1,001 violations after the first iteration and 936 after the second (26 min 38 s, 34.8 GB at most), and it was stopped in its third iteration at 04:19, since it was not converging.
-* Clone B: commit f710306, which adds the ECO stage's delay-cell swap and the clock report at TT and changes nothing that a stage before the ECO stage reads, cloned fresh, with clone A's build folder copied up to the finish stage. Every stage from synthesis to the finish has the same inputs at both commits, which the content hashes of the Makefile confirmed (all eight stages unchanged), so only the ECO stage ran again. ``make eco`` swapped one buffer to a delay cell and kept every wire (section ECO Stage), and ``make signoff`` then ran the ECO stage's check and every sign-off step and project script, from 04:22 to ⟨END⟩ UTC.
+* Clone B: commit f710306, which adds the ECO stage's delay-cell swap and the clock report at TT and changes nothing that a stage before the ECO stage reads, cloned fresh, with clone A's build folder copied up to the finish stage. Every stage from synthesis to the finish has the same inputs at both commits, which the content hashes of the Makefile confirmed (all eight stages unchanged), so only the ECO stage ran again. ``make eco`` swapped one buffer to a delay cell and kept every wire (section ECO Stage), and ``make signoff`` then ran the ECO stage's check and every sign-off step and project script, from 04:22 to 04:58 UTC.
 
 The release database ``7_eco`` is therefore clone B's, built from commit f710306. No single ``make signoff`` ran from synthesis to the summary on that commit; the split is recorded here as it happened. Synthesis and placement wrote R7's netlist and placed database byte for byte (``1_2_yosys.v`` and ``3_place.odb`` have R7's checksums), so every difference from release 1.0 comes from the tree stage on.
 
@@ -44,9 +44,9 @@ The following table gives the stages' times and what each decided.
    * - ECO stage (clone B)
      - 7 min
      - one BUFx2 swapped to HB2xp67, hold +2.3 ps at SS and +5.2 ps at FF, no wire changed
-   * - sign-off steps
-     - ⟨SIGNOFFTIME⟩
-     - ⟨SIGNOFFRESULT⟩
+   * - sign-off steps (clone B)
+     - 35 min
+     - SIGNOFF PASS, 27 checks; 9 of the 10 project steps passed, the clock report failed on a fault of its own (section Sign-off)
 
 ECO Stage
 =========
@@ -74,7 +74,7 @@ The ECO stage now tries a delay-cell swap before any placement or routing. A BUF
 Sign-off
 ========
 
-Clone B's ``make signoff`` ran every check of ``signoff run signoff/csu.toml --record`` on ``7_eco`` in modes ``func`` and ``shift`` at SS, TT and FF. The verdict was ``SIGNOFF PASS csu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. The lock check had nothing to compare, because the clone lay outside the project's own folder with no copy of the locked files beside it. ``signoff run signoff/csu.toml --release`` then ran on commit bcfb102 in the same clone, with the locked files copied beside it: ⟨RELEASE⟩.
+Clone B's ``make signoff`` ran every check of ``signoff run signoff/csu.toml --record`` on ``7_eco`` in modes ``func`` and ``shift`` at SS, TT and FF. The verdict was ``SIGNOFF PASS csu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``. The lock check had nothing to compare, because the clone lay outside the project's own folder with no copy of the locked files beside it. ``signoff run signoff/csu.toml --release`` then ran on commit bcfb102 in the same clone, with the locked files copied beside it, and ended ``SIGNOFF PASS csu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the lock and the record checked. The project's own rows of ``signoff/pending`` (the missed release targets) did not stop the release bars.
 
 The following table compares the main figures with R7's. Power is at TT on the sustained workload, and the standard-cell figures leave out the banks' 13.09 mW.
 
@@ -157,20 +157,79 @@ The project's own steps of ``make signoff`` gave the following results (logs in 
    * - ``four-state``
      - FOUR-STATE PASS
    * - ``clock-report``
-     - FAILED at SS: "no register on the branch of u_slice[0].../wclk". The report matched a bank's gate copy to its slice's gate by all their inputs, and the copy now takes its clock from above the slice's delay chain. Commit 98a10aa matches them by enable and test enable, and ``make clock-report`` then ran again at SS, TT and FF in the same clone: ⟨CLOCKREPORT⟩
+     - FAILED at SS: "no register on the branch of u_slice[0].../wclk". The report matched a bank's gate copy to its slice's gate by all their inputs, and the copy now takes its clock from above the slice's delay chain. Commit 98a10aa matches them by enable and test enable, and ``make clock-report`` then ran again at SS, TT and FF in the same clone and passed at each: mean insertion of ``clk`` 377.6, 270.1 and 208.4 ps, branch means 360.3 to 415.0 ps at SS, port registers from -17.2 to +23.2 ps of their clock's mean at SS (+24.0 at TT, +24.7 at FF) against the 34.45 ps allowed, worst clock pin slew 48.9 ps at TT, bank lead 35.3 to 71.6 ps at SS and 22.3 to 40.2 ps at FF, SLVT share 0.32%
    * - ``hold-buffers``
      - passed: 1,563 hold cells (201 scan link, 0 bank inputs, 1,326 functional, 36 shared), all HB4xp67, and 97 gated and free branches
    * - ``power-ratio``
      - 5.04% (1.55 mW over 30.84 mW), at most 15%
    * - ``power-split``
-     - ⟨SPLITSTEP⟩
+     - passed: 30.836 mW of standard cells at full load and 1.554 mW idle, in nine causes (section Power by Cause)
 
-The hand-off views were built from ``7_eco`` in clone B: ``make handoff`` wrote the ten files, ``make handoff-check`` ended HANDOFF-CHECK PASS, and ``make handoff-check-fault`` ⟨FAULT⟩. ``doc/integration.rst`` holds the comparison table of the read-back.
+The hand-off views were built from ``7_eco`` in clone B: ``make handoff`` wrote the ten files, ``make handoff-check`` ended HANDOFF-CHECK PASS, and ``make handoff-check-fault`` failed on each of its three faults in the named step and on the damaged pin, as it must. ``doc/integration.rst`` holds the comparison table of the read-back.
 
 Power by Cause
 ==============
 
-⟨POWERTEXT⟩
+``make power-split`` split sign-off's power of R10 as R8 split R7's. The following table gives both, in mW at TT, full load and idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Cause
+     - R7, full load
+     - R10, full load
+     - R7, idle
+     - R10, idle
+   * - clock gates
+     - 0.331
+     - 0.156
+     - 0.041
+     - 0.040
+   * - clock tree buffers and inverters
+     - 5.822
+     - 3.947
+     - 1.076
+     - 1.052
+   * - register clock pins (estimate)
+     - 6.000
+     - 6.033
+     - 0.335
+     - 0.336
+   * - registers without clock pins
+     - 3.821
+     - 3.844
+     - 0.027
+     - 0.027
+   * - combinational logic
+     - 14.463
+     - 14.488
+     - 0.091
+     - 0.091
+   * - hold buffers
+     - 0.204
+     - 0.029
+     - 0.005
+     - 0.001
+   * - repair buffers
+     - 2.294
+     - 2.324
+     - 0.005
+     - 0.005
+   * - port and scan enable buffers
+     - 0.008
+     - 0.014
+     - 0.002
+     - 0.002
+   * - standard cells
+     - 32.942
+     - 30.836
+     - 1.582
+     - 1.554
+
+The clock tree's cells by name at full load were: ``clkbuf_leaf`` 303 cells and 1.530 mW (R7 2.253 mW), ``clkbuf`` 610 and 1.511 mW (R7 2.964 mW), ``delaybuf`` 41 and 0.380 mW, the balancing chains ``csu_branch_delay`` 155 and 0.315 mW, and the banks' clock buffers ``csu_bank_clock`` 9 and 0.187 mW. The tree builder inserted 41 delay buffers (BUFx12) in the flow's two-corner session despite ``-delay_buffer_derate 0``, where the trials' one-corner sessions had none. Their names are not ``clkbuf``, so the downsizing passed them by, and they toggle ungated above the gates at 0.38 mW in both runs, as R7's 39 did. Downsizing them too, or leaving their work to the chains, is the largest saving left in the tree.
+
+The clock gates fell from 0.33 to 0.16 mW because the bank gate copies now drive their banks through a buffer that carries the banks' pin load. Leakage fell from 0.111 to 0.102 mW with the smaller tree and hold cells. Idle power is almost unchanged, because idle is mostly the ungated trunk, the chains and the builder's delay buffers.
 
 Hold Buffers and Branches
 =========================

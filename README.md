@@ -8,7 +8,7 @@ The picture is the routed design of release 1.1 (run R10, commit f710306), with 
 
 ## Status
 
-**Release 1.1 is commit e0ee03e. Status: signed off (SIGNOFF PASS), with three of its own power and area targets missed.** Release 1.1 recovers standard-cell power and area of release 1.0 at the same RTL, outline, pins, clocks, constraints and limits. Its tree stage builds the clock trees of smaller buffers, balances the gated branches against each other and repairs hold with the kit's delay cell (runs/r9_tree_trials.rst). Run R10 (runs/r10_release.rst) built it in two fresh clones with empty HOME folders: `make signoff` on commit efea814 built the block to the finish stage, where one path missed hold by 0.25 ps, and the ECO stage's placement and routing repair did not converge. Commit f710306 added the ECO stage's delay-cell swap, and `make signoff` ran again in a fresh clone of it with the first clone's build folder, whose stages up to the finish have the same inputs at both commits. It swapped one buffer, kept every wire, and ended `SIGNOFF PASS csu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every project script passed but the clock report, which failed on a fault of its own and passed at SS, TT and FF after its fix (commit 98a10aa). ⟨RELEASELINE⟩ `make handoff`, `make handoff-check` and `make handoff-check-fault` built the views into `build/handoff/` and read them back (HANDOFF-CHECK PASS, and every fault caught). Release 1.1 is commit f710306 with the figures recorded in `runs/signoff.csv`, the missed targets in `signoff/pending` and the clock report's fix. The missed targets are in the table of release targets below.
+**Release 1.1 is commit e0ee03e. Status: signed off (SIGNOFF PASS), with three of its own power and area targets missed.** Release 1.1 recovers standard-cell power and area of release 1.0 at the same RTL, outline, pins, clocks, constraints and limits. Its tree stage builds the clock trees of smaller buffers, balances the gated branches against each other and repairs hold with the kit's delay cell (runs/r9_tree_trials.rst). Run R10 (runs/r10_release.rst) built it in two fresh clones with empty HOME folders: `make signoff` on commit efea814 built the block to the finish stage, where one path missed hold by 0.25 ps, and the ECO stage's placement and routing repair did not converge. Commit f710306 added the ECO stage's delay-cell swap, and `make signoff` ran again in a fresh clone of it with the first clone's build folder, whose stages up to the finish have the same inputs at both commits. It swapped one buffer, kept every wire, and ended `SIGNOFF PASS csu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every project script passed but the clock report, which failed on a fault of its own and passed at SS, TT and FF after its fix (commit 98a10aa). On commit bcfb102, which adds only the recorded figures and the pending rows, `signoff run signoff/csu.toml --release` ended `SIGNOFF PASS csu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `make handoff`, `make handoff-check` and `make handoff-check-fault` built the views into `build/handoff/` and read them back (HANDOFF-CHECK PASS, and every fault caught). Release 1.1 is commit f710306 with the figures recorded in `runs/signoff.csv`, the missed targets in `signoff/pending` and the clock report's fix. The missed targets are in the table of release targets below.
 
 | Release | Commit | Run | Verdict | Content |
 |---|---|---|---|---|
@@ -66,7 +66,7 @@ Release 1.1 set itself the following targets against release 1.0, each measured 
 | Sign-off | SIGNOFF PASS, setup at SS and hold at FF in both modes | SIGNOFF PASS; +30.6 ps and +5.2 ps | SIGNOFF PASS; +30.2 ps and +4.4 ps | yes |
 | SLVT share | under 2% | 0.32% | 0.45% | yes |
 
-Three targets were missed, each after several attempts (runs/r9_tree_trials.rst, runs/r10_release.rst), and they stand in `signoff/pending`. Power at full load fell by 2.11 mW, all of it in the clock network, whose tree buffers were downsized from BUFx12 to BUFx4, BUFx5 and BUFx8 and lost their dummy loads. What is left is the registers' own clock pins (about 6 mW), the logic and the repair buffers of placement, which the tree stage does not touch. Power recovery on paths with slack saved 0.01 mW and a looser slew target 0.06 mW more in the trials. The hold cells fell from 3,582 to 1,563 with balanced branches and the kit's delay cell HB4xp67, which does the work of two or three BUFx2. The rest lie on short paths that need them at any skew: the atom and scan inputs, whose minimum input delay is 0 ps, and the crossings between `clk` and `clk_reg`, whose hold uncertainty is 28 ps. A smaller margin than 12 ps would leave too little for the hold that routing took in R7 (up to 10.6 ps). The placed cells miss by what those hold cells add.
+Three targets were missed, each after several attempts (runs/r9_tree_trials.rst, runs/r10_release.rst), and they stand in `signoff/pending`. Power at full load fell by 2.11 mW, all of it in the clock network, whose tree buffers were downsized from BUFx12 to BUFx4, BUFx5 and BUFx8 and lost their dummy loads. The tree builder's own 41 delay buffers (BUFx12, 0.38 mW, ungated) were left as they were, because the downsizing takes only the tree buffers by name, and the trials, which had none of them, did not show it; they are the largest saving left. What is left is the registers' own clock pins (about 6 mW), the logic and the repair buffers of placement, which the tree stage does not touch. Power recovery on paths with slack saved 0.01 mW and a looser slew target 0.06 mW more in the trials. The hold cells fell from 3,582 to 1,563 with balanced branches and the kit's delay cell HB4xp67, which does the work of two or three BUFx2. The rest lie on short paths that need them at any skew: the atom and scan inputs, whose minimum input delay is 0 ps, and the crossings between `clk` and `clk_reg`, whose hold uncertainty is 28 ps. A smaller margin than 12 ps would leave too little for the hold that routing took in R7 (up to 10.6 ps). The placed cells miss by what those hold cells add.
 
 ## RTL freeze and outline
 
@@ -85,6 +85,7 @@ The RTL is frozen at commit 1a61961: `rtl/` has not changed since. The outline w
 None of these fails a limit of the specification. Each is a weakness, an estimate or a release 1.1 target that was missed.
 
 - The gated branches are balanced at the tree stage on estimated parasitics. After routing their means at SS span 360.3 to 415.0 ps, wider than the 22.7 ps of the tree stage (R10 clock report), and `clk_reg` arrives 25.2 ps after `clk` at SS, because the balance buffers at its root overshoot. The banks lead their slice's registers by 35.3 to 71.6 ps at SS against the planned 50 ps.
+- The tree builder still inserts its own delay buffers in the flow's two-corner session (41 BUFx12, ungated, 0.38 mW at full load and idle), although `-delay_buffer_derate 0` kept them out of the one-corner trials and `flow/clock_route.mk` says that the tree is built without them. The downsizing does not reach them.
 - Hold after routing is thin at SS: +2.2 ps, on the scan input path that the ECO stage's delay-cell swap mended (R10). Input ports count their minimum delay of 0 ps from the register nearest the clock's mean, so a port path into a late branch is the first to miss.
 - Release 1.1's `make signoff` ran in two clones: the first built the block to the finish stage on commit efea814, and the second, on commit f710306 with the first one's build folder, ran the ECO stage and every sign-off step (runs/r10_release.rst). The stages up to the finish have the same inputs at both commits. No single `make signoff` has yet run from synthesis to its summary on the release commit.
 - The ECO stage repairs a setup miss by threshold swaps and a hold miss by delay-cell swaps, both without new wires, and only then by placement and routing. That last path ran in clone A of R10 for a hold miss and left 1,001 and 936 routing violations after two iterations of incremental detailed routing (56 min, 34.8 GB at most), so it was stopped. A full incremental route to zero violations has not been seen on this block.
@@ -114,7 +115,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 `.ci/run` calls `make ci`. `build/` holds every generated file and is never committed.
 
-`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit c194ecc took 16 min 10 s on 20 December 2026, on 15 cores shared with the finish and ECO stages of the release run, and one on commit dac713e took 16 min 45 s beside an 8-thread ECO routing run; one on commit a3598c2 took 19 min 6 s beside a 12-thread detailed routing run, against 22 min 7 s for the same steps run one after another.
+`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit 4c95190 took 16 min 53 s on 21 December 2026, beside the synthesis and placement of release 1.1's first clone; on commit c194ecc it took 16 min 10 s.
 
 ## Documents
 
