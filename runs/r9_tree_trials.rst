@@ -89,7 +89,7 @@ The following table gives each trial's tree, its worst clock pin slew and mean i
      - not measured
      - not measured
 
-The builder's own sizing is what cost power. Its leaf and level buffers were sized for the longest segment of each tree, so that most of them drove a few loads with a BUFx12. Downsizing each buffer to the smallest that keeps 45 ps of output slew at SS (G2, H2) took the clock cells from 5.87 to 3.79 mW. The dummy loads (404 cells in R7) and the builder's delay buffers (39 BUFx12 that toggled ungated above the gates, 0.38 mW) went with it. The price is insertion delay: 424 ps at SS against 353 ps with BUFx12.
+The builder's own sizing is what cost power. Its leaf and level buffers were sized for the longest segment of each tree, so that most of them drove a few loads with a BUFx12. Downsizing each buffer to the smallest that keeps 45 ps of output slew at SS (G2, H2) took the clock cells from 5.87 to 3.79 mW. The dummy loads (404 cells in R7) and the builder's delay buffers (39 BUFx12 that toggled ungated above the gates, 0.38 mW) went with it in these one-corner trials. The flow's own tree stage, with both corners loaded, still inserted 41 of them in R10. The price is insertion delay: 424 ps at SS against 353 ps with BUFx12.
 
 The balancing puts a chain of buffers in front of each gate whose branch is early and leaves the branch means within 27 to 30 ps of each other, most of them within 15 ps, where R7's spread over 69 ps. BUFx2 adds about 18 ps a step at SS. HB1xp67 costs half its energy but adds about 28 ps, too coarse a step (K: 44 ps of spread). A slew target of 55 ps (L) saved only 0.06 mW more, with the clock pin slew at 57 ps at SS against the 60 ps limit at TT. Leaf clusters of 30 (M) left one register 93 ps of slew. H2's settings went into the flow.
 
