@@ -115,7 +115,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 `.ci/run` calls `make ci`. `build/` holds every generated file and is never committed.
 
-`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit 4c95190 took 16 min 53 s on 21 December 2026, beside the synthesis and placement of release 1.1's first clone; on commit c194ecc it took 16 min 10 s.
+`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit 032d488 took 14 min 16 s on 21 December 2026, beside the release run's last steps, and one on commit 4c95190 took 16 min 53 s beside the synthesis and placement of release 1.1's first clone.
 
 ## Documents
 
