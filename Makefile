@@ -305,6 +305,8 @@ include mk/eco.mk
 include mk/handoff.mk
 include mk/reports.mk
 include mk/clock_reports.mk
+include mk/revision.mk
+include mk/revision_cones.mk
 
 #--------------------------------------------------------------------------
 # Bank Liberty for power

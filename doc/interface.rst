@@ -188,7 +188,7 @@ The following table gives the beat counts at the corners of the range.
 Registers
 =========
 
-The register file sits on ``clk_reg`` and is reached over AXI4-Lite. Addresses are byte addresses. Bits 1:0 of an address are ignored, and every address from 0x040 to 0xFFF is unmapped. The following table lists the registers.
+The register file sits on ``clk_reg`` and is reached over AXI4-Lite. Addresses are byte addresses. Bits 1:0 of an address are ignored. The offsets 0x00C, 0x028 and 0x02C, and every address from 0x040 to 0xFFF, are unmapped. REVISION (0x03C) is mapped from release 1.2 on; releases 1.0 and 1.1 leave 0x03C unmapped. The following table lists the registers.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +259,11 @@ The register file sits on ``clk_reg`` and is reached over AXI4-Lite. Addresses a
      - R
      - 0
      - meshes sent (beats with ``mesh_last``) since the core reset, modulo 2^32
+   * - 0x03C
+     - REVISION
+     - R
+     - 0x0004_0102
+     - bits 23:16 grid updates per cycle (4), bits 15:8 major release (1), bits 7:0 minor release (2); from release 1.2 on
 
 Unused bits read as 0 and are ignored on writes. The reset values of GRID and the coefficients give a 16 x 16 x 8 grid and the unit box.
 
@@ -323,10 +328,14 @@ The outcome wherever two requests meet on one register, port or resource is give
      - any order is accepted; the write takes place once both have been accepted
    * - read and write of one register accepted on the same edge
      - the read returns the value before the write
-   * - write to an unmapped address or to ATOMS, CONFLICTS or TIMESTEPS
+   * - write to an unmapped address (0x00C, 0x028, 0x02C, 0x040 to 0xFFF, and 0x03C in releases 1.0 and 1.1) or to ATOMS, CONFLICTS, TIMESTEPS or REVISION
      - BRESP is SLVERR (2), nothing changes, STATUS.ERROR is set
-   * - read of an unmapped address
+   * - read of an unmapped address (0x00C, 0x028, 0x02C, 0x040 to 0xFFF, and 0x03C in releases 1.0 and 1.1)
      - RRESP is SLVERR (2), RDATA is 0, STATUS.ERROR is set
+   * - read of REVISION (release 1.2)
+     - RRESP is OKAY, RDATA is 0x0004_0102, STATUS is unchanged
+   * - an access that sets STATUS.ERROR and a write of 1 to STATUS.ERROR on the same edge (the edge at which RVALID or BVALID rises)
+     - the new error wins: ERROR is set
    * - GRID write with Kx or Ky outside 8 to 16, or Kz outside 4 to 8
      - BRESP is SLVERR, GRID keeps its value, STATUS.ERROR is set
    * - partial write (WSTRB not 0xF)

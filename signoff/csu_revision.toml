@@ -1,0 +1,38 @@
+# ============================================================================
+# csu_revision.toml : sign-off configuration of release 1.2, the REVISION
+# register as an ECO on release 1.1's routed database
+# ============================================================================
+
+# The same limits and settings as release 1.1 (csu.common.toml includes
+# csu.limits.toml). The design description names the patched copies of the
+# RTL and bench that make revision-src writes (build/revision/src). With
+# -D description=design_locked.json the locked bench runs on the patched
+# RTL instead.
+include = "signoff/csu.common.toml"
+design  = "$rev/$description"
+patience = 3
+
+[vars]
+rev         = "build/revision"
+description = "design.json"
+variant     = "revision"
+stage       = "8_revision"
+workload    = "test=workload"
+from        = "workload_start_ns"
+to          = "workload_end_ns"
+
+# The patched RTL's synthesis (make revision-synth) is the reference of
+# equiv; the database, GDS and netlist are the ECO's (make revision-eco).
+[files]
+synth = "build/flow/results/asap7/csu/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/csu/$variant/$stage.odb"
+gds   = "build/flow/results/asap7/csu/$variant/$stage.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen: release 1.1's signed-off database is the start
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/results/asap7/csu/main/7_eco.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.2 changes the register file's read decode only; the block's ports, pins, outline, clock tree and every placed cell of release 1.1 stay"
