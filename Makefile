@@ -37,7 +37,7 @@ OPENROAD   := openroad -no_splash -exit -threads 8
 
 .PHONY: all synth floorplan place-gp place cts grt route finish final eco signoff \
         ci-place check-placed check-floorplan check-floorplan-fault place-report \
-        handoff macro-power-lib clean-flow FORCE final-images utilization-floorplan utilization-final \
+        handoff macro-power-lib clean-flow FORCE signoff-base signoff-steps final-images utilization-floorplan utilization-final \
         clock-report hold-buffers power-idle power-ratio power-ratio-test scan-shift scan-shift-fault scan-shift-placed signoff-full \
         ci model model-test four-state signoff-function
 
@@ -263,15 +263,22 @@ signoff-full: final macro-power-lib
 
 # From the sources to GDS, then every check of the sign-off and every
 # script of the project's own. The steps of the first group run side by
-# side; the clock report and the power ratio read the full run's
-# parasitics and reports, so they follow it. Each step runs, and the
-# summary counts them.
-SIGNOFF_FIRST := signoff-full power-idle utilization-floorplan utilization-final \
-                 scan-shift four-state
-SIGNOFF_THEN  := clock-report hold-buffers power-ratio power-split
-SIGNOFF_LOGS  := build/signoff/steps
+# side; the steps of the second read the first group's parasitics and
+# reports, so they follow, one at a time. Each step runs, and the summary
+# counts them. make signoff signs off release 1.2, the REVISION ECO
+# (mk/revision.mk sets its steps); make signoff-base signs off release
+# 1.1's database with these steps.
+SIGNOFF_FIRST   := signoff-full power-idle utilization-floorplan utilization-final \
+                   scan-shift four-state
+SIGNOFF_THEN    := clock-report hold-buffers power-ratio power-split
+SIGNOFF_AFTER   := final macro-power-lib
+SIGNOFF_VERDICT := signoff-full
+SIGNOFF_LOGS    := build/signoff/steps
 
-signoff: final macro-power-lib
+signoff-base:
+	$(MAKE) --no-print-directory signoff-steps SIGNOFF_LOGS=build/signoff/steps_base
+
+signoff-steps: $(SIGNOFF_AFTER)
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
 	@for step in $(SIGNOFF_FIRST); do \
 	  { $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
@@ -293,7 +300,7 @@ signoff: final macro-power-lib
 	    failed=$$((failed + 1)); echo "  $$step: FAILED"; \
 	  fi; \
 	done; \
-	grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/signoff-full.log | tail -n 1 | sed 's/^/  verdict: /'; \
+	grep -h "^SIGNOFF " $(SIGNOFF_LOGS)/$(SIGNOFF_VERDICT).log | tail -n 1 | sed 's/^/  verdict: /'; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -310,3 +310,49 @@ Test
 Scan uses 16 chains, 15 on ``clk`` and one on ``clk_reg``, so no chain crosses clocks. ASAP7's scan flop has only QN, so chains invert. The SRAMs are not scanned, and no chain ends on a synchronizer's first stage. The chains are stitched by location after the first global placement. The flops of ``clk`` are cut into fifteen strips of equal count from west to east, and each chain runs north through the west half of its strip and back south through the east half, so that both ends lie near the scan pins on the south edge. The chains hold 599 or 600 flops on ``clk`` and 407 on ``clk_reg``.
 
 The testbench is written from this specification and the Charge Spreader Interface, and checks the mesh, the beat stream and the counters against its own reference. Its sustained workload at even dimensions prints ``FIGURE cycles_per_atom`` and ``FIGURE updates_per_cycle`` and gives the activity for power, and an idle run gives the idle power figure. The reference model in ``model/`` computes the same mesh, beat stream and counters in Python and writes test vectors into ``tests/cases/``.
+
+Releases and ECOs
+=================
+
+Release 1.0 and release 1.1 are built from the RTL in ``rtl/`` by the flow in ``flow/``. Release 1.1 ends in the ECO stage's database ``7_eco``, which holds the timing repair that the extracted routing needed (one delay-cell swap in run R10).
+
+Release 1.2 adds the read-only REVISION register at offset 0x03C, so that software can tell the releases apart. A read returns 0x0004_0102: the grid updates per cycle (4) in bits 23:16, the major release in bits 15:8 and the minor release in bits 7:0. Releases 1.0 and 1.1 answer a read there with SLVERR, as at the other holes below 0x040. The Charge Spreader Interface, section Registers, gives the register and the outcome at every hole.
+
+Release 1.2 is an ECO on release 1.1's routed database, so that the verified layout of release 1.1 is kept. Release 1.1's RTL, testbench and scripts stay as they are, and ``make`` still rebuilds ``7_eco``. The RTL and testbench changes are patches in ``eco/revision/``, which ``make revision-src`` applies to copies in ``build/revision/src``. The patched RTL is synthesised as the flow variant ``revision`` with release 1.1's synthesis settings. Its netlist is the reference for equivalence, and ``scripts/netlist_cones.py`` compares it with release 1.1's synthesis register by register. Exactly five registers of the register file change their next state: ``s_axil_rdata[1]``, ``s_axil_rdata[8]``, ``s_axil_rdata[18]``, ``s_axil_rresp[1]`` and ``error``. Every other register, clock-gate enable and output is proved equal.
+
+The ECO script ``eco/revision/eco.tcl`` makes that change on ``7_eco`` with nine cells, which the following table lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Cell
+     - Type
+     - Function
+   * - ``revision_low``
+     - OR4x1
+     - low unless read address bits 3:0 are all 1
+   * - ``revision_high``
+     - AND5x1
+     - high when read address bits 8:4 are all 0
+   * - ``revision_upper``
+     - NAND2x1
+     - low when read address bits 9:4 are all 0
+   * - ``revision_hit``
+     - NOR2x1
+     - word 0x00F is read
+   * - ``revision_miss``
+     - OR2x2
+     - inverse of the hit
+   * - ``revision_data_1``, ``_8``, ``_18``
+     - OR2x2
+     - the hit ORed into the read data register's next state
+   * - ``revision_error``
+     - AND2x2
+     - the read-error term masked by the miss
+
+The read address register's outputs (QN, so the address bits inverted) feed the decode. The read-error term is the AND of two nets that each load one gate of RRESP's next state and one of ERROR's, and the script finds it behind RRESP's D input. Registers are found by name and gates by that structure, so a different netlist stops the script rather than patching the wrong net. The new cells start at the mean place of the cells that they connect to and are legalised with every other cell locked. The fill cells are removed for the placement and placed again after routing, so only fill cells change beside the new cells.
+
+Both ECO stages, release 1.1's repair and release 1.2's change, place and route with ``flow/eco_route.tcl``. It ends the incremental global route, destroys the wires of every net whose pins or guides changed, and runs detailed routing with the flow's own settings. Detailed routing rips up every net with a non-default rule, changed or not, so the rules of unchanged nets are taken off for the route and put back after it. Run R11 gives the cause and the figures.
+
+The ECO has its own sign-off configuration, ``signoff/csu_revision.toml``, with release 1.1's limits and settings (``signoff/csu.common.toml``). Its ``[frozen]`` table starts from ``7_eco`` and keeps the ports, pins, pin order, outline, clock tree and placement. Its own targets follow from the nine cells: at most 18 cells added, none moved or removed, and at most 300 nets rerouted.

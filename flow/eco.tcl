@@ -3,7 +3,7 @@
 #==========================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+source $::env(CSU_ROOT)/flow/eco_route.tcl
 
 set input  [expr { [env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT)
                                                           : "$::env(RESULTS_DIR)/6_final.odb" }]
@@ -19,90 +19,13 @@ file delete -force {*}$outputs $stem-failed.odb $report.rpt
 set_thread_count $::env(NUM_CORES)
 
 #--------------------------------------------------------------------------
-# Database and libraries
+# Database, libraries and timing
 #--------------------------------------------------------------------------
 
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $input
+eco_read_design $input
+eco_read_timing $input_spef $::env(ECO_SDC)
 set block [ord::get_db_block]
 
-if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
-  source $::env(LAYER_PARASITICS_FILE)
-} else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-}
-if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
-  source $::env(FASTROUTE_TCL)
-} else {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-
-#--------------------------------------------------------------------------
-# Constraints, parasitics and figures
-#--------------------------------------------------------------------------
-
-# The kit has one rule set, so every corner reads the same SPEF. Each read
-# names its corner, because a single read leaves the other corners without
-# it.
-proc read_parasitics { spef } {
-  if { ![file exists $spef] } {
-    utl::error FLW 977 "ECO: $spef not found"
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-# Worst slack, limit violations and cell count
-proc figures { } {
-  set result {}
-  foreach corner $::env(CORNERS) {
-    dict set result "setup slack, $corner" [sta::worst_slack -scene $corner -max]
-    dict set result "hold slack, $corner"  [sta::worst_slack -scene $corner -min]
-  }
-  dict set result "setup TNS"                  [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  dict set result "hold TNS"                   [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-  dict set result "setup endpoints failing"    [sta::endpoint_violation_count max]
-  dict set result "hold endpoints failing"     [sta::endpoint_violation_count min]
-  dict set result "max slew violations"        [sta::max_slew_violation_count]
-  dict set result "max capacitance violations" [sta::max_capacitance_violation_count]
-  dict set result "max fanout violations"      [sta::max_fanout_violation_count]
-  set cells 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { ![[$inst getMaster] isFiller] } {
-      incr cells
-    }
-  }
-  dict set result "cells without fill"         $cells
-  return $result
-}
-
-# Violating pins and worst paths of each corner
-proc violations { file } {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
-  foreach corner $::env(CORNERS) {
-    report_checks -path_delay max -scenes $corner -format full_clock_expanded >> $file
-    report_checks -path_delay min -scenes $corner -format full_clock_expanded >> $file
-  }
-}
-
-# The input is judged on the flow's own extraction of it. Extracting here
-# would leave wires that detailed routing later reads as broken (DRT-0206).
-# The constraints are read between two reads of the SPEF. The port budgets
-# then count from the built trees' mean arrival on extracted wires, and
-# the port loads that the constraints set are timed.
-read_parasitics $input_spef
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-read_parasitics $input_spef
-
-# The violation reports come first, because the fanout count crashes
-# (signal 11) in a session that has not reported fanout yet.
 violations ${report}_before.rpt
 set before [figures]
 
@@ -465,32 +388,6 @@ if { $needed } {
   # Repair
   #--------------------------------------------------------------------------
 
-  # Pins and guides of each signal net, with each cell's master and place, so
-  # that a net whose pins or global route changed can be found.
-  proc net_state { } {
-    set result {}
-    foreach net [[ord::get_db_block] getNets] {
-      if { [$net isSpecial] } {
-        continue
-      }
-      set items {}
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                            [$inst getLocation] [$inst getOrient]]
-      }
-      foreach bterm [$net getBTerms] {
-        lappend items [$bterm getName]
-      }
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend items [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-      dict set result [$net getName] [lsort $items]
-    }
-    return $result
-  }
-
   # Repair works on its own estimate, because on a routed block without one
   # the resizer fails to rebuffer (RSZ-0074). The fillers go first, as their
   # removal after the estimate stops the resizer (EST-0104). The table shows
@@ -498,12 +395,7 @@ if { $needed } {
   remove_fillers
   estimate_parasitics -placement
   set estimated [figures]
-
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set state_before [net_state]
+  set start [eco_snapshot]
 
   # Global routing takes a routed net's wires as its route, and on some nets
   # that route misses a pin, which stops the resizer (RSZ-0074). The wires
@@ -525,166 +417,18 @@ if { $needed } {
   repair_timing_helper -hold
 
   #--------------------------------------------------------------------------
-  # Legalization of new and resized cells
+  # Placement and routing
   #--------------------------------------------------------------------------
 
-  # Every other cell is locked, so that it keeps its place and its wires.
-  set added   0
-  set resized 0
-  set locked  {}
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    if { ![dict exists $masters $inst_name] } {
-      incr added
-    } elseif { [dict get $masters $inst_name] ne [[$inst getMaster] getName] } {
-      incr resized
-    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set removed [expr { [dict size $masters] + $added - [llength [$block getInsts]] }]
-
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  set crowded [catch { detailed_placement } message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Where the gaps are too few, the neighbours move as well. Their nets are
-  # then rerouted with the rest.
-  if { $crowded } {
-    utl::warn FLW 978 "ECO: legalization among locked cells failed ($message), neighbours may move"
-    detailed_placement
-  }
-  check_placement -verbose
-
-  #--------------------------------------------------------------------------
-  # Routing of changed nets
-  #--------------------------------------------------------------------------
-
-  global_route -end_incremental -congestion_report_file ${report}_congestion.rpt
-
-  set state_after [net_state]
-  set rerouted 0
-  dict for {net_name items} $state_after {
-    if { ![dict exists $state_before $net_name] || [dict get $state_before $net_name] ne $items } {
-      incr rerouted
-    }
-  }
-  dict for {net_name wire} $wires {
-    set net [$block findNet $net_name]
-    if { $net ne "NULL" && [dict get $state_before $net_name] eq [dict get $state_after $net_name] } {
-      $wire attach $net
-    } else {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 970 "ECO: $added cells added, $resized resized, $removed removed, $rerouted nets to route"
-
-  # Detailed routing
-  set route_args [list -output_drc ${report}_drc.rpt -verbose 1]
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-  # On a routed block, detailed_route can stop with DRT-1231 on the pins of
-  # nets that the repair did not touch. Their wires are destroyed as well, and
-  # the route is run once more.
-  proc route { arguments } {
-    utl::teeStringBegin
-    set failed [catch { detailed_route {*}$arguments } message]
-    set log [utl::teeStringEnd]
-    if { !$failed } {
-      return
-    }
-    set lines [regexp -all -line -inline {^.*DRT-1231.*$} "$log\n$message"]
-    if { [llength $lines] == 0 } {
-      error $message
-    }
-    set block [ord::get_db_block]
-    set nets {}
-    foreach word [regexp -all -inline {[^\s(),']+} [join $lines]] {
-      set iterm [$block findITerm $word]
-      set net   [$block findNet $word]
-      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-        set net [$iterm getNet]
-      }
-      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-        dict set nets [$net getName] [$net getWire]
-      }
-    }
-    if { [dict size $nets] == 0 } {
-      error "DRT-1231 names no routed pin or net of the design: $message"
-    }
-    dict for {net_name wire} $nets {
-      odb::dbWire_destroy $wire
-    }
-    utl::warn FLW 971 "DRT-1231: wires of [dict size $nets] more nets destroyed, routing again"
-    detailed_route {*}$arguments
-  }
-
-  if { $added + $resized + $removed + $rerouted == 0 } {
-    utl::info FLW 972 "ECO: nothing to repair, the routing is kept as read"
-  } else {
-    route $route_args
-    set violations [drt::detailed_route_num_drvs]
-
-    # Rerouted nets can break antenna rules again.
-    set rounds 0
-    while { $violations == 0 && [check_antennas] > 0 && $rounds < 3 } {
-      repair_antennas
-      detailed_route {*}$route_args
-      set violations [drt::detailed_route_num_drvs]
-      incr rounds
-    }
-    if { $violations > 0 } {
-      write_db $stem-failed.odb
-      utl::error FLW 973 "ECO: detailed routing left $violations violations (${report}_drc.rpt)"
-    }
-  }
+  eco_place $start
+  lassign [eco_route $start $report $wires] added resized removed rerouted
 }
 
 #--------------------------------------------------------------------------
-# Fill and supply
+# Fill, supply and results
 #--------------------------------------------------------------------------
 
-if { $needed } {
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-}
-global_connect
-
-if { ![design_is_routed -verbose] } {
-  write_db $stem-failed.odb
-  utl::error FLW 974 "ECO: the design has unrouted nets"
-}
-set antennas [check_antennas -report_file ${report}_antennas.rpt]
-
-#--------------------------------------------------------------------------
-# Results
-#--------------------------------------------------------------------------
-
-# The files are written before extraction, which changes the wires in a
-# way that a later routing run reads as broken (DRT-0206).
-write_db $stem.odb
-write_sdc -no_timestamp $stem.sdc
-write_verilog -remove_cells [find_physical_only_masters] $stem.v
-deleteRoutingObstructions
-write_def $stem.def
-
-# Extraction of the result
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stem.spef
-read_parasitics $stem.spef
-violations ${report}_after.rpt
-set after [figures]
+lassign [eco_finish $stem $report $needed] after antennas
 
 #--------------------------------------------------------------------------
 # Figures

@@ -6,8 +6,10 @@
 # placement, and the four placed checks start together once it is built.
 # Each step keeps the thread count that its own target pins.
 
-CI_SOURCE_STEPS := model-test power-ratio-test power-split-fault four-state signoff-function
-CI_PLACED_STEPS := ci-place check-floorplan-fault utilization-floorplan scan-shift-placed
+CI_SOURCE_STEPS := model-test power-ratio-test power-split-fault four-state signoff-function \
+                   revision-function revision-bench-locked revision-bench-fault four-state-revision
+CI_PLACED_STEPS := ci-place check-floorplan-fault utilization-floorplan scan-shift-placed \
+                   revision-cones-ci
 CI_STEPS        := $(CI_SOURCE_STEPS) place-gp $(CI_PLACED_STEPS)
 CI_LOGS         := build/ci
 CI_TAIL_LINES   := 40

@@ -29,7 +29,7 @@ ECO_SWAP         := 1
 # ECO_HOLD_MARGIN (ps), which covers rounding between the two extractions.
 ECO_HOLD_MARGIN  := 2
 
-ECO_INPUTS      := mk/eco.mk flow/eco.tcl flow/clock_route.mk constraints/csu.sdc
+ECO_INPUTS      := mk/eco.mk flow/eco.tcl flow/eco_route.tcl flow/clock_route.mk constraints/csu.sdc
 
 ECO_RUN = ECO_SDC=$(CURDIR)/constraints/csu.sdc \
           ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \

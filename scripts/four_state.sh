@@ -43,10 +43,12 @@ kit_model="${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 [ -f rtl/models/fakeregfile_128x64.sv ] || fail "the bank model rtl/models/fakeregfile_128x64.sv is missing"
 [ -f tb/csu_four_state_tb.sv ] || fail "tb/csu_four_state_tb.sv is missing"
 
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "design.json could not be read"
+# FOUR_STATE_DESIGN names another design description (a derivative's).
+design=${FOUR_STATE_DESIGN:-design.json}
+rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))") \
+  || fail "$design could not be read"
 for file in $rtl_files; do
-  [ -f "$file" ] || fail "$file, listed in design.json, is missing"
+  [ -f "$file" ] || fail "$file, listed in $design, is missing"
 done
 
 # The RTL uses the LVT clock gate, which the kit models only in its RVT

@@ -36,3 +36,27 @@ gds   = "build/flow/results/asap7/csu/$variant/$stage.gds"
 start  = "build/flow/results/asap7/csu/main/7_eco.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.2 changes the register file's read decode only; the block's ports, pins, outline, clock tree and every placed cell of release 1.1 stay"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+
+# The change's own estimate is 9 cells: five for the decode of word 0x00F
+# (OR4, AND5, NAND2, NOR2, OR2), three ORs into the read data and one AND
+# on the read-error term. The targets allow twice that, and no cell of
+# release 1.1 may move or go.
+[[goal]]
+figure = "cells_added"
+max    = 18
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 300
