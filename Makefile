@@ -314,6 +314,7 @@ include mk/reports.mk
 include mk/clock_reports.mk
 include mk/revision.mk
 include mk/revision_cones.mk
+include mk/revision_signoff.mk
 
 #--------------------------------------------------------------------------
 # Bank Liberty for power

@@ -140,8 +140,17 @@ Every flow run that decided something is listed below, with the stage it reached
      - +2.2
      - 96,194
      - 12,171
+   * - R11 (T2)
+     - a7d1151
+     - ECO trial, routed
+     - func
+     - +30.6
+     - 0
+     - -0.1
+     - 96,230
+     - n/a
 
-Cells are synthesized cells at global placement and placed cells (taps excluded) after detailed placement and later stages. R2 was an intermediate netlist whose counts were not kept. R9's F1 is the tree trial with the flow's own tree stage (cells after that stage, on R7's placed database), whose timing after global routing was not measured. R10's worst hold is at SS (+5.2 ps at FF).
+Cells are synthesized cells at global placement and placed cells (taps excluded) after detailed placement and later stages. R2 was an intermediate netlist whose counts were not kept. R9's F1 is the tree trial with the flow's own tree stage (cells after that stage, on R7's placed database), whose timing after global routing was not measured. R10's worst hold is at SS (+5.2 ps at FF). R11's T2 is the ECO stage's placement and routing path on R10's ``6_final`` with its swaps off (36 hold buffers), timed by the stage on its own extraction; its database is not released.
 
 Records
 =======
@@ -158,3 +167,4 @@ The records of the runs are:
 * ``r8_ir_drop.rst``: the flow's and sign-off's static IR drop on release 1.0's database, traced factor by factor.
 * ``r9_tree_trials.rst``: the tree trials on release 1.0's placed database that chose release 1.1's tree stage (downsized buffers, balanced gated branches, delay-cell hold repair).
 * ``r10_release.rst``: the run of release 1.1: ``make signoff`` from a fresh clone, its figures beside release 1.0's by cause, the hand-off views and what was missed. ``signoff.csv`` holds its figures.
+* ``r11_eco_route.rst``: why the ECO stage's detailed routing did not converge in R10 (every net with a non-default rule was rerouted), and the fix, routed to zero violations on R10's case.

@@ -60,3 +60,12 @@ max    = 0
 [[goal]]
 figure = "nets_rerouted"
 max    = 300
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+[[fault]]
+name  = "revision_net_unrouted"
+build = "openroad -no_splash -exit -threads 2 tests/cases/revision_unrouted.tcl"
+fails = "routing"
