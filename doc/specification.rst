@@ -320,7 +320,7 @@ Release 1.2 adds the read-only REVISION register at offset 0x03C, so that softwa
 
 Release 1.2 is an ECO on release 1.1's routed database, so that the verified layout of release 1.1 is kept. Release 1.1's RTL, testbench and scripts stay as they are, and ``make`` still rebuilds ``7_eco``. The RTL and testbench changes are patches in ``eco/revision/``, which ``make revision-src`` applies to copies in ``build/revision/src``. The patched RTL is synthesised as the flow variant ``revision`` with release 1.1's synthesis settings. Its netlist is the reference for equivalence, and ``scripts/netlist_cones.py`` compares it with release 1.1's synthesis register by register. Exactly five registers of the register file change their next state: ``s_axil_rdata[1]``, ``s_axil_rdata[8]``, ``s_axil_rdata[18]``, ``s_axil_rresp[1]`` and ``error``. Every other register, clock-gate enable and output is proved equal.
 
-The ECO script ``eco/revision/eco.tcl`` makes that change on ``7_eco`` with nine cells, which the following table lists.
+The ECO script ``eco/revision/eco.tcl`` makes that change on ``7_eco`` with nine cells, which the following table lists. The cells are named ``u_regs/eco_revision_*`` and their output nets ``u_regs/revision_*``, because a cell and a net of one name cannot stand in the written netlist.
 
 .. list-table::
    :header-rows: 1
@@ -329,25 +329,25 @@ The ECO script ``eco/revision/eco.tcl`` makes that change on ``7_eco`` with nine
    * - Cell
      - Type
      - Function
-   * - ``revision_low``
+   * - ``eco_revision_low``
      - OR4x1
      - low unless read address bits 3:0 are all 1
-   * - ``revision_high``
+   * - ``eco_revision_high``
      - AND5x1
      - high when read address bits 8:4 are all 0
-   * - ``revision_upper``
+   * - ``eco_revision_upper``
      - NAND2x1
      - low when read address bits 9:4 are all 0
-   * - ``revision_hit``
+   * - ``eco_revision_hit``
      - NOR2x1
      - word 0x00F is read
-   * - ``revision_miss``
+   * - ``eco_revision_miss``
      - OR2x2
      - inverse of the hit
-   * - ``revision_data_1``, ``_8``, ``_18``
+   * - ``eco_revision_data_1``, ``_8``, ``_18``
      - OR2x2
      - the hit ORed into the read data register's next state
-   * - ``revision_error``
+   * - ``eco_revision_error``
      - AND2x2
      - the read-error term masked by the miss
 

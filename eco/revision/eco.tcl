@@ -149,8 +149,14 @@ set term [error_term $rresp $error]
 
 set added {}
 
+# Nets and cells share one name space in the written netlist, so a new
+# name must be free in both.
 proc new_net { name } {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set block [ord::get_db_block]
+  if { [$block findInst $name] ne "NULL" } {
+    utl::error FLW 984 "REVISION: net $name would take the name of a cell"
+  }
+  set net [odb::dbNet_create $block $name]
   if { $net eq "NULL" } {
     utl::error FLW 984 "REVISION: net $name exists already"
   }
@@ -159,8 +165,12 @@ proc new_net { name } {
 
 proc new_cell { name master_name connections } {
   global added
+  set block [ord::get_db_block]
+  if { [$block findNet $name] ne "NULL" } {
+    utl::error FLW 985 "REVISION: cell $name would take the name of a net"
+  }
   set master [[ord::get_db] findMaster $master_name]
-  set inst   [odb::dbInst_create [ord::get_db_block] $master $name]
+  set inst   [odb::dbInst_create $block $master $name]
   if { $inst eq "NULL" } {
     utl::error FLW 985 "REVISION: cell $name exists already"
   }
@@ -218,29 +228,29 @@ set high_bits   [new_net u_regs/revision_high]
 set high_zero   [new_net u_regs/revision_high_n]
 set hit         [new_net u_regs/revision_hit]
 set miss        [new_net u_regs/revision_miss]
-new_cell u_regs/revision_low  OR4x1_ASAP7_75t_L [list \
+new_cell u_regs/eco_revision_low   OR4x1_ASAP7_75t_L   [list \
   A [lindex $address 0] B [lindex $address 1] C [lindex $address 2] D [lindex $address 3] Y $low_nibble]
-new_cell u_regs/revision_high AND5x1_ASAP7_75t_L [list \
+new_cell u_regs/eco_revision_high  AND5x1_ASAP7_75t_L  [list \
   A [lindex $address 4] B [lindex $address 5] C [lindex $address 6] D [lindex $address 7] \
   E [lindex $address 8] Y $high_bits]
-new_cell u_regs/revision_upper NAND2x1_ASAP7_75t_L [list \
+new_cell u_regs/eco_revision_upper NAND2x1_ASAP7_75t_L [list \
   A $high_bits B [lindex $address 9] Y $high_zero]
-new_cell u_regs/revision_hit  NOR2x1_ASAP7_75t_L [list A $low_nibble B $high_zero Y $hit]
-new_cell u_regs/revision_miss OR2x2_ASAP7_75t_L  [list A $low_nibble B $high_zero Y $miss]
+new_cell u_regs/eco_revision_hit   NOR2x1_ASAP7_75t_L  [list A $low_nibble B $high_zero Y $hit]
+new_cell u_regs/eco_revision_miss  OR2x2_ASAP7_75t_L   [list A $low_nibble B $high_zero Y $miss]
 
 # Read data: bits 18, 8 and 1 of the value
 foreach register $rdata bit {1 8 18} {
   set value [pin_net $register D]
   set data  [new_net u_regs/revision_data_$bit]
   cut_in [list [$register findITerm D]] $data
-  new_cell u_regs/revision_data_$bit OR2x2_ASAP7_75t_L [list A $value B $hit Y $data]
+  new_cell u_regs/eco_revision_data_$bit OR2x2_ASAP7_75t_L [list A $value B $hit Y $data]
 }
 
 # Read error: the term is masked on a REVISION read
 set masked [new_net u_regs/revision_error]
 set term_loads [loads $term]
 cut_in $term_loads $masked
-new_cell u_regs/revision_error AND2x2_ASAP7_75t_L [list A $term B $miss Y $masked]
+new_cell u_regs/eco_revision_error AND2x2_ASAP7_75t_L [list A $term B $miss Y $masked]
 
 place_new $added
 global_connect
