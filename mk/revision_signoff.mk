@@ -10,7 +10,7 @@
         revision-start-check-fault revision-signoff-full revision-power-idle revision-power-ratio \
         revision-utilization revision-scan-shift revision-clock-report revision-release \
         revision-handoff revision-handoff-check revision-handoff-check-fault revision-lef-check \
-        revision-lef-check-fault four-state-revision revision-cones-ci
+        revision-lef-check-fault four-state-revision revision-cones-ci revision-handoff-all
 
 #--------------------------------------------------------------------------
 # Start database
@@ -134,14 +134,22 @@ revision-lef-check-fault: revision-lef-check
 	  echo "the abstract comparison passed a moved pin"; exit 1; fi; \
 	echo "the abstract comparison failed on a moved pin, as it must"
 
+# The hand-off views, their read-back and its fault cases, one after the
+# other, as one step
+revision-handoff-all:
+	$(MAKE) --no-print-directory revision-handoff
+	$(MAKE) --no-print-directory revision-handoff-check
+	$(MAKE) --no-print-directory revision-handoff-check-fault
+
 # make signoff: release 1.1's stages, the ECO, and every check of the
-# ECO's configuration, then its release bars and hand-off views
+# ECO's configuration and the hand-off views side by side, then the steps
+# that read the full run's parasitics and reports, and the release bars
 REV_SIGNOFF_FIRST := revision-signoff-full revision-power-idle revision-start-check \
                      revision-start-check-fault revision-cones revision-cones-fault \
                      revision-bench-locked revision-bench-fault revision-utilization \
-                     revision-scan-shift four-state-revision revision-lef-check-fault
-REV_SIGNOFF_THEN  := revision-clock-report revision-power-ratio revision-release \
-                     revision-handoff revision-handoff-check revision-handoff-check-fault
+                     revision-scan-shift four-state-revision revision-lef-check-fault \
+                     revision-handoff-all
+REV_SIGNOFF_THEN  := revision-clock-report revision-power-ratio revision-release
 REV_SIGNOFF_AFTER := revision-eco revision-synth macro-power-lib
 
 signoff: $(REV_SIGNOFF_AFTER)
