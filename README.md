@@ -10,6 +10,8 @@ The picture is the routed design of release 1.1 (run R10, commit f710306), with 
 
 **Release 1.1 is commit e0ee03e. Status: signed off (SIGNOFF PASS), with three of its own power and area targets missed.** Release 1.1 recovers standard-cell power and area of release 1.0 at the same RTL, outline, pins, clocks, constraints and limits. Its tree stage builds the clock trees of smaller buffers, balances the gated branches against each other and repairs hold with the kit's delay cell (runs/r9_tree_trials.rst). Run R10 (runs/r10_release.rst) built it in two fresh clones with empty HOME folders: `make signoff` on commit efea814 built the block to the finish stage, where one path missed hold by 0.25 ps, and the ECO stage's placement and routing repair did not converge. Commit f710306 added the ECO stage's delay-cell swap, and `make signoff` ran again in a fresh clone of it with the first clone's build folder, whose stages up to the finish have the same inputs at both commits. It swapped one buffer, kept every wire, and ended `SIGNOFF PASS csu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every project script passed but the clock report, which failed on a fault of its own and passed at SS, TT and FF after its fix (commit 98a10aa). On commit bcfb102, which adds only the recorded figures and the pending rows, `signoff run signoff/csu.toml --release` ended `SIGNOFF PASS csu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `make handoff`, `make handoff-check` and `make handoff-check-fault` built the views into `build/handoff/` and read them back (HANDOFF-CHECK PASS, and every fault caught). The release commit e0ee03e is f710306 with the figures recorded in `runs/signoff.csv`, the missed targets in `signoff/pending` and the clock report's fix. The missed targets are in the table of release targets below.
 
+**Release 1.2 is in progress and not yet declared.** It adds the read-only REVISION register (offset 0x03C, 0x0004_0102) as an ECO on release 1.1's routed database: a patch in `eco/revision/` for the RTL and the testbench, a nine-cell script on `7_eco` (`eco/revision/eco.tcl`) and its own sign-off configuration `signoff/csu_revision.toml` with a `[frozen]` table (doc/specification.rst, section Releases and ECOs). The ECO stage's routing now converges: detailed routing rerouted every clock trunk net with a non-default rule, and keeping their rules off during the route took R10's ECO case from 1,001 violations to zero (runs/r11_eco_route.rst). Run R12 rehearsed release 1.2's `make signoff` on R10's database (runs/r12_revision_rehearsal.rst). Release 1.2 is declared only on a commit whose `make signoff` has run once from a clean clone, which has not happened yet.
+
 | Release | Commit | Run | Verdict | Content |
 |---|---|---|---|---|
 | 1.1 | e0ee03e | R10 | signed off (SIGNOFF PASS); power, hold cell and placed cell targets missed | power and area recovery: downsized and balanced clock trees, delay-cell hold repair, early and late timing views |
@@ -88,7 +90,7 @@ None of these fails a limit of the specification. Each is a weakness, an estimat
 - The tree builder still inserts its own delay buffers in the flow's two-corner session (41 BUFx12, ungated, 0.38 mW at full load and idle), although `-delay_buffer_derate 0` kept them out of the one-corner trials and `flow/clock_route.mk` says that the tree is built without them. The downsizing does not reach them.
 - Hold after routing is thin at SS: +2.2 ps, on the scan input path that the ECO stage's delay-cell swap mended (R10). Input ports count their minimum delay of 0 ps from the register nearest the clock's mean, so a port path into a late branch is the first to miss.
 - Release 1.1's `make signoff` ran in two clones: the first built the block to the finish stage on commit efea814, and the second, on commit f710306 with the first one's build folder, ran the ECO stage and every sign-off step (runs/r10_release.rst). The stages up to the finish have the same inputs at both commits. No single `make signoff` has yet run from synthesis to its summary on the release commit.
-- The ECO stage repairs a setup miss by threshold swaps and a hold miss by delay-cell swaps, both without new wires, and only then by placement and routing. That last path ran in clone A of R10 for a hold miss and left 1,001 and 936 routing violations after two iterations of incremental detailed routing (56 min, 34.8 GB at most), so it was stopped. A full incremental route to zero violations has not been seen on this block.
+- The ECO stage repairs a setup miss by threshold swaps and a hold miss by delay-cell swaps, both without new wires, and only then by placement and routing. That last path did not converge in clone A of R10 (1,001 and 936 violations), because detailed routing rerouted every net with a non-default rule. With those rules taken off for the route it routed R10's case to zero violations (R11, trial 2), but its repair, judged on placement estimates, left one hold endpoint at -0.1 ps at SS there.
 - The flow's finish stage still prints its own static drop (4.36% on VDD in R7), which uses the timer's default activity and the kit's bank view. runs/r8_ir_drop.rst traces it to sign-off's 1.32% and 1.60% step by step, and the limit is read against sign-off's figure, which counts the workload's activity and 1.5 mW per bank.
 - Surviving mutant: `u_front.u_index.advance` stuck at 1 where it enables the index unit's charge queue. The extra writes happen only while the transform holds the charge and the write pointer stands still, so they store the same value into a free entry, and no port-level test can see them. This rests on reasoning, not on a proof.
 
@@ -100,8 +102,10 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model tests, the power ratio script's own test, the power split's fault cases, four-state reset simulation, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks and `signoff --early`, the floorplan check on damaged inputs, utilization at the floorplan, and the scan shift simulation of the placed chains with its fault cases |
-| `make signoff` | the whole flow to the ECO stage's GDS, then the full `signoff run signoff/csu.toml` (recording `runs/signoff.csv`), the idle power, the power ratio, the clock report, utilization at the floorplan and after routing, scan shift on the final netlist, the four-state reset simulation, the gated branches, the hold buffer classes and pairs and the power split by cause, with one summary; it fails if any step fails |
+| `make ci` | the test command of CI: model tests, the power ratio script's own test, the power split's fault cases, four-state reset simulation of both releases' RTL, `signoff --only lock,design,bench,coverage,mutants`, `signoff run signoff/csu_revision.toml --only lock,design,bench` on the patched copies, the locked bench on the patched RTL and the patched bench on release 1.1's RTL, the flow through global placement with its checks and `signoff --early`, the floorplan check on damaged inputs, utilization at the floorplan, the scan shift simulation of the placed chains with its fault cases, and the patched RTL's synthesis compared with release 1.1's |
+| `make signoff` | release 1.2: the whole flow to release 1.1's `7_eco`, the patched RTL's synthesis and the REVISION ECO (`8_revision`), then the full `signoff run signoff/csu_revision.toml` (recording `runs/signoff.csv`), the idle power and ratio, the start database against R10's DEF and netlist, the comparison of the two syntheses, the locked bench on the patched RTL, the patched bench on release 1.1's RTL (which must fail), utilization, scan shift on the ECO's netlist, the four-state reset simulation of the patched RTL, the abstract against release 1.1's, the hand-off views and their read-back, the clock report and `signoff run --release`, with one summary; it fails if any step fails |
+| `make signoff-base` | release 1.1's steps on `7_eco`: the full `signoff run signoff/csu.toml`, the idle power, the power ratio, the clock report, utilization, scan shift, the four-state reset simulation, the gated branches, the hold buffer classes and the power split |
+| `make revision-src`, `make revision-synth`, `make revision-eco` | the patched copies in `build/revision/src`, their synthesis (variant `revision`) and the ECO on `7_eco` |
 | `make place` | synthesis, floorplan, power grid and placement, each stage redone when its inputs' content changes |
 | `make final` | clock trees, routing, fill, GDS and the ECO stage (`make eco`), whose database `7_eco` is the one signed off |
 | `make signoff-full` | every check of `signoff run signoff/csu.toml` on the final layout, recording `runs/signoff.csv` |
@@ -115,7 +119,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 `.ci/run` calls `make ci`. `build/` holds every generated file and is never committed.
 
-`make ci` runs the source checks beside the flow to global placement and then the four placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit 032d488 took 14 min 16 s on 21 December 2026, beside the release run's last steps, and one on commit 4c95190 took 16 min 53 s beside the synthesis and placement of release 1.1's first clone.
+`make ci` runs the source checks beside the flow to global placement and then the placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit b89bff0 took 17 min 38 s on 21 December 2026 (15 steps), beside the ECO run of R12.
 
 ## Documents
 
