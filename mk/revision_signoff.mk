@@ -160,3 +160,10 @@ signoff: $(REV_SIGNOFF_AFTER)
 # CI: the patched RTL's synthesis and the comparison of the two syntheses
 revision-cones-ci: revision-synth
 	$(MAKE) --no-print-directory revision-cones revision-cones-fault
+
+# Picture of the ECO's cells and their output nets in the routed block,
+# committed as runs/images/revision_eco.png (run record R13)
+.PHONY: revision-image
+revision-image: revision-eco
+	IMAGE_ODB=$(REV_ODB) IMAGE_FILE=runs/images/revision_eco.png QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -no_splash -gui scripts/revision_image.tcl

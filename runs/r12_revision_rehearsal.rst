@@ -50,3 +50,13 @@ Detailed routing left 38, 4, 4 and 0 violations after its four iterations (34 mi
    * - nets rerouted
      - n/a
      - 23
+
+Sign-off steps
+==============
+
+The sign-off group then ran side by side in the same clone. These results were read from their logs while the run went on:
+
+* ``signoff run signoff/csu_revision.toml --record``: passed placement, size, grid, structure, macros, bench, design, coverage, crossings, mutants, parasitics, electrical, slack, corners, frozen (6 of 6 items), gatesim, equiv, lvs, power, rtl, exceptions, constrained, clocks, sdc, ir, drc, routing and goals (10 of 10 items); lock was not applicable, because the clone had no locked files beside it, and antenna, rebuilt and levels were not applicable. Its faults and record checks were still running.
+* Passed: the four-state reset simulation of the patched RTL, the patched bench on release 1.1's RTL (it failed there on REVISION, as it must), the locked bench on the patched RTL, the cone comparison of the two syntheses and its fault case (five registers), the abstract against release 1.1's and its fault case (the abstracts are equal), the idle power (14.585 mW in total), scan shift on every one of the 16 chains of ``8_revision.v``, the start check and its fault case, utilization (49.20% after routing), and the hand-off views with their read-back (HANDOFF-CHECK PASS, every fault caught).
+
+The machine was then stopped, and every run with it, before sign-off's faults and record checks ended and before the second group (the clock report, the power ratio and ``--release``) started. The build folder did not survive. So R12 has no verdict and no recorded figures: ``runs/signoff.csv`` holds none of its rows, and the figures above are read from logs that are not kept. Release 1.2's run, from a clean clone of the release commit, is R13 (``r13_release.rst``).

@@ -4,20 +4,21 @@ The charge spreader spreads point charges onto the periodic 3-D charge mesh of o
 
 <img src="runs/images/routed_layout.png" alt="Routed design" width="360">
 
-The picture is the routed design of release 1.1 (run R10, commit f710306), with the fill cells in grey. The banks stand in facing pairs along the north and south edges, the front end fills the west, and the lanes, slices and readout fill the centre band.
+The picture is the routed design of release 1.1 (run R10, commit f710306), with the fill cells in grey; release 1.2 adds nine cells to it in the register file's read path and changes nothing else. The banks stand in facing pairs along the north and south edges, the front end fills the west, and the lanes, slices and readout fill the centre band.
 
 ## Status
 
-**Release 1.1 is commit e0ee03e. Status: signed off (SIGNOFF PASS), with three of its own power and area targets missed.** Release 1.1 recovers standard-cell power and area of release 1.0 at the same RTL, outline, pins, clocks, constraints and limits. Its tree stage builds the clock trees of smaller buffers, balances the gated branches against each other and repairs hold with the kit's delay cell (runs/r9_tree_trials.rst). Run R10 (runs/r10_release.rst) built it in two fresh clones with empty HOME folders: `make signoff` on commit efea814 built the block to the finish stage, where one path missed hold by 0.25 ps, and the ECO stage's placement and routing repair did not converge. Commit f710306 added the ECO stage's delay-cell swap, and `make signoff` ran again in a fresh clone of it with the first clone's build folder, whose stages up to the finish have the same inputs at both commits. It swapped one buffer, kept every wire, and ended `SIGNOFF PASS csu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every project script passed but the clock report, which failed on a fault of its own and passed at SS, TT and FF after its fix (commit 98a10aa). On commit bcfb102, which adds only the recorded figures and the pending rows, `signoff run signoff/csu.toml --release` ended `SIGNOFF PASS csu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `make handoff`, `make handoff-check` and `make handoff-check-fault` built the views into `build/handoff/` and read them back (HANDOFF-CHECK PASS, and every fault caught). The release commit e0ee03e is f710306 with the figures recorded in `runs/signoff.csv`, the missed targets in `signoff/pending` and the clock report's fix. The missed targets are in the table of release targets below.
+**Release 1.2 is commit ee9a77b. Status: signed off (SIGNOFF PASS).** Release 1.2 adds the read-only REVISION register (offset 0x03C, reads 0x0004_0102) as an ECO on release 1.1's routed database `7_eco`: the RTL and testbench changes are patches in `eco/revision/`, the change is a nine-cell script on the routed database (`eco/revision/eco.tcl`), and it is signed off by its own configuration `signoff/csu_revision.toml`, with release 1.1's limits and a `[frozen]` table (doc/specification.rst, section Releases and ECOs). Run R13 (runs/r13_release.rst) ran `make signoff` once on commit ee9a77b in a fresh clone with an empty HOME and an empty build folder: it built release 1.1's database from synthesis to `7_eco`, whose DEF and netlist have R10's SHA-256 sums, ran the ECO and every sign-off step, and ended `signoff: 16 passed, 0 failed` with `SIGNOFF PASS csu_revision: 30 passed; not applicable: antenna, rebuilt, levels, record` (5 h 20 min). `signoff run signoff/csu_revision.toml --release` in the same run ended `SIGNOFF PASS csu_revision: 31 passed; not applicable: antenna, rebuilt, levels`, and `make handoff`, `make handoff-check` and `make handoff-check-fault` on the ECO's database passed. Frozen figures against `7_eco` (sign-off's `frozen` check): 9 cells added, 0 moved, 0 removed, 0 resized, 211 nets rerouted, and no change of ports, pins, pin order, outline, clock tree or placement. Of the 211 nets, 26 have new wires (the 23 that the ECO cut or added and 3 neighbours); the other 185 are clock trunk nets whose wires are unchanged but now read `TAPER` after the route. Detailed routing of the ECO left 38, 4, 4 and 0 violations (36 min 50 s). Setup slack is +30.6 ps at SS and hold slack +2.7 ps at SS and +5.2 ps at FF in both modes (R10: +30.6, +2.2 and +5.2). The abstract (LEF) and pins equal release 1.1's. The ECO stage's routing converges since detailed routing keeps the clock trunk nets' wires (runs/r11_eco_route.rst); R10's own ECO case, rerun with that fix, routed to zero violations too.
 
-**Release 1.2 is in progress and not yet declared.** It adds the read-only REVISION register (offset 0x03C, 0x0004_0102) as an ECO on release 1.1's routed database: a patch in `eco/revision/` for the RTL and the testbench, a nine-cell script on `7_eco` (`eco/revision/eco.tcl`) and its own sign-off configuration `signoff/csu_revision.toml` with a `[frozen]` table (doc/specification.rst, section Releases and ECOs). The ECO stage's routing now converges: detailed routing rerouted every clock trunk net with a non-default rule, and keeping their rules off during the route took R10's ECO case from 1,001 violations to zero (runs/r11_eco_route.rst). Run R12 rehearsed release 1.2's `make signoff` on R10's database (runs/r12_revision_rehearsal.rst). Release 1.2 is declared only on a commit whose `make signoff` has run once from a clean clone, which has not happened yet.
+**Release 1.1 is commit e0ee03e. Status: signed off (SIGNOFF PASS), with three of its own power and area targets missed.** Release 1.1 recovers standard-cell power and area of release 1.0 at the same RTL, outline, pins, clocks, constraints and limits. Its tree stage builds the clock trees of smaller buffers, balances the gated branches against each other and repairs hold with the kit's delay cell (runs/r9_tree_trials.rst). Run R10 (runs/r10_release.rst) built it in two fresh clones with empty HOME folders: `make signoff` on commit efea814 built the block to the finish stage, where one path missed hold by 0.25 ps, and the ECO stage's placement and routing repair did not converge. Commit f710306 added the ECO stage's delay-cell swap, and `make signoff` ran again in a fresh clone of it with the first clone's build folder, whose stages up to the finish have the same inputs at both commits. It swapped one buffer, kept every wire, and ended `SIGNOFF PASS csu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every project script passed but the clock report, which failed on a fault of its own and passed at SS, TT and FF after its fix (commit 98a10aa). On commit bcfb102, which adds only the recorded figures and the pending rows, `signoff run signoff/csu.toml --release` ended `SIGNOFF PASS csu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `make handoff`, `make handoff-check` and `make handoff-check-fault` built the views into `build/handoff/` and read them back (HANDOFF-CHECK PASS, and every fault caught). The release commit e0ee03e is f710306 with the figures recorded in `runs/signoff.csv`, the missed targets in `signoff/pending` and the clock report's fix. The missed targets are in the table of release targets below.
 
 | Release | Commit | Run | Verdict | Content |
 |---|---|---|---|---|
+| 1.2 | ee9a77b | R13 | signed off (SIGNOFF PASS) by `signoff/csu_revision.toml` | REVISION register at 0x03C, as a nine-cell ECO on release 1.1's `7_eco` |
 | 1.1 | e0ee03e | R10 | signed off (SIGNOFF PASS); power, hold cell and placed cell targets missed | power and area recovery: downsized and balanced clock trees, delay-cell hold repair, early and late timing views |
 | 1.0 | e439f67 | R7 | signed off (SIGNOFF PASS) | first release |
 
-Each release builds from its own commit: `make signoff` there needs only the installed tools. On commit e439f67, `signoff lock` passes against the current locked files (LOCK PASS, 21 December 2026), so release 1.0 still builds and signs off as it did in R7.
+Each release builds from its own commit: `make signoff` there needs only the installed tools. On commit ee9a77b and later, `make signoff` builds and signs off release 1.2 and `make signoff-base` signs off release 1.1's `7_eco` with release 1.1's configuration. On commit e439f67, `signoff lock` passes against the current locked files (LOCK PASS, 21 December 2026), so release 1.0 still builds and signs off as it did in R7.
 
 The block is flat, with no hardened partition, so flat timing across a hierarchy does not apply to it: sign-off times the whole layout at once.
 
@@ -70,6 +71,21 @@ Release 1.1 set itself the following targets against release 1.0, each measured 
 
 Three targets were missed, each after several attempts (runs/r9_tree_trials.rst, runs/r10_release.rst), and they stand in `signoff/pending`. Power at full load fell by 2.11 mW, all of it in the clock network, whose tree buffers were downsized from BUFx12 to BUFx4, BUFx5 and BUFx8 and lost their dummy loads. The tree builder's own 41 delay buffers (BUFx12, 0.38 mW, ungated) were left as they were, because the downsizing takes only the tree buffers by name, and the trials, which had none of them, did not show it; they are the largest saving left. What is left is the registers' own clock pins (about 6 mW), the logic and the repair buffers of placement, which the tree stage does not touch. Power recovery on paths with slack saved 0.01 mW and a looser slew target 0.06 mW more in the trials. The hold cells fell from 3,582 to 1,563 with balanced branches and the kit's delay cell HB4xp67, which does the work of two or three BUFx2. The rest lie on short paths that need them at any skew: the atom and scan inputs, whose minimum input delay is 0 ps, and the crossings between `clk` and `clk_reg`, whose hold uncertainty is 28 ps. A smaller margin than 12 ps would leave too little for the hold that routing took in R7 (up to 10.6 ps). The placed cells miss by what those hold cells add.
 
+## Release 1.2 targets
+
+Release 1.2's own targets stand in `signoff/csu_revision.toml`, set from the change's estimate of nine cells before the run, and are judged by sign-off against release 1.1's `7_eco`. Every other limit is the specification's, unchanged, and the table of targets and results above holds for release 1.2 as well. R13's figures there equal R10's but for the slacks, which moved by at most 1.13 ps (runs/r13_release.rst, section Timing by Corner), the nine added cells (96,203 placed cells, 12,172.3 um2 of standard cells) and the patched RTL's synthesis (92,952 cells); power (43.92 mW in all), IR drop (1.61% on VSS), utilization (49.20%), coverage and mutants read as in R10.
+
+| Target | Limit | Release 1.2 (R13) | Met |
+|---|---|---|---|
+| Cells added | at most 18 (twice the estimate of 9) | 9 | yes |
+| Cells moved | 0 (fill cells aside) | 0 | yes |
+| Cells removed | 0 | 0 | yes |
+| Nets rerouted | at most 300 | 211 (26 with new wires) | yes |
+| Ports, pins, pin order, outline, clock tree, placement | unchanged from `7_eco` | unchanged | yes |
+| Sign-off | SIGNOFF PASS; setup met at SS, hold at SS and FF in both modes | SIGNOFF PASS; +30.6 ps, +2.7 ps and +5.2 ps | yes |
+| Hold at SS | not taken by a rerouted neighbour (R10: +2.2 ps) | +2.7 ps | yes |
+| Abstract and pins | equal to release 1.1's | equal byte for byte | yes |
+
 ## RTL freeze and outline
 
 The RTL is frozen at commit 1a61961: `rtl/` has not changed since. The outline was fixed from the synthesized area (11,587.5 um2 of cells and 2,247.2 um2 of banks) at 47% starting utilization and 1.3:1, wide east-west, and `flow/floorplan.tcl` states it.
@@ -89,8 +105,9 @@ None of these fails a limit of the specification. Each is a weakness, an estimat
 - The gated branches are balanced at the tree stage on estimated parasitics. After routing their means at SS span 360.3 to 415.0 ps, wider than the 22.7 ps of the tree stage (R10 clock report), and `clk_reg` arrives 25.2 ps after `clk` at SS, because the balance buffers at its root overshoot. The banks lead their slice's registers by 35.3 to 71.6 ps at SS against the planned 50 ps.
 - The tree builder still inserts its own delay buffers in the flow's two-corner session (41 BUFx12, ungated, 0.38 mW at full load and idle), although `-delay_buffer_derate 0` kept them out of the one-corner trials and `flow/clock_route.mk` says that the tree is built without them. The downsizing does not reach them.
 - Hold after routing is thin at SS: +2.2 ps, on the scan input path that the ECO stage's delay-cell swap mended (R10). Input ports count their minimum delay of 0 ps from the register nearest the clock's mean, so a port path into a late branch is the first to miss.
-- Release 1.1's `make signoff` ran in two clones: the first built the block to the finish stage on commit efea814, and the second, on commit f710306 with the first one's build folder, ran the ECO stage and every sign-off step (runs/r10_release.rst). The stages up to the finish have the same inputs at both commits. No single `make signoff` has yet run from synthesis to its summary on the release commit.
-- The ECO stage repairs a setup miss by threshold swaps and a hold miss by delay-cell swaps, both without new wires, and only then by placement and routing. That last path did not converge in clone A of R10 (1,001 and 936 violations), because detailed routing rerouted every net with a non-default rule. With those rules taken off for the route it routed R10's case to zero violations (R11, trial 2), but its repair, judged on placement estimates, left one hold endpoint at -0.1 ps at SS there.
+- Release 1.1's own `make signoff` ran in two clones (R10). Its database has since been rebuilt from synthesis in one run: R13's `make signoff` built `7_eco` from a clean clone with R10's DEF and netlist, byte for byte, on the way to release 1.2. Release 1.1's sign-off configuration itself (`make signoff-base`) was not run again in R13.
+- The ECO stage repairs a setup miss by threshold swaps and a hold miss by delay-cell swaps, both without new wires, and only then by placement and routing. That last path did not converge in clone A of R10 (1,001 and 936 violations), because detailed routing rerouted every net with a non-default rule. With those rules taken off for the route it routed R10's case to zero violations (R11, trial 2) and the REVISION ECO too (R13), but in R11 its hold repair, judged on placement estimates, left one endpoint at -0.1 ps at SS; that database is not released. `make eco-fault` was not rerun after the fix: by reasoning it still fails, since the first iteration leaves 69 violations. After the route, the trunk nets' DEF segments read `TAPER` under their restored rule; their geometry is unchanged.
+- Release 1.2's ECO script `eco/revision/eco.tcl` repeats the opening lines of `flow/eco.tcl` (reading inputs, outputs and reports, 16 lines) rather than sharing them; they were left apart so that release 1.1's stage keeps its inputs.
 - The flow's finish stage still prints its own static drop (4.36% on VDD in R7), which uses the timer's default activity and the kit's bank view. runs/r8_ir_drop.rst traces it to sign-off's 1.32% and 1.60% step by step, and the limit is read against sign-off's figure, which counts the workload's activity and 1.5 mW per bank.
 - Surviving mutant: `u_front.u_index.advance` stuck at 1 where it enables the index unit's charge queue. The extra writes happen only while the transform holds the charge and the write pointer stands still, so they store the same value into a free entry, and no port-level test can see them. This rests on reasoning, not on a proof.
 
