@@ -136,7 +136,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 `.ci/run` calls `make ci`. `build/` holds every generated file and is never committed.
 
-`make ci` runs the source checks beside the flow to global placement and then the placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit b89bff0 took 17 min 38 s on 21 December 2026 (15 steps), beside the ECO run of R12.
+`make ci` runs the source checks beside the flow to global placement and then the placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit ee9a77b took 14 min 28 s on 21 December 2026 (15 steps passed), beside the synthesis and placement of R13, and one on commit b89bff0 took 17 min 38 s beside the ECO run of R12.
 
 ## Documents
 
