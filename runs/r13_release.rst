@@ -334,6 +334,6 @@ Not Run and Unchecked
 =====================
 
 * ``make signoff-base`` (release 1.1's configuration on ``7_eco``) was not run in R13; only its ``slack`` and ``corners`` checks ran, for the table of section Timing by Corner. ``7_eco``'s DEF and netlist equal R10's, which signed it off.
-* ``make eco-fault`` (release 1.1's ECO stage with its swaps off and detailed routing cut after its first iteration, which must fail on the routing check) was started in R13's clone beside ``--release`` and stopped at 20% of its first iteration, when the two together left 1.5 GB of memory free. It has not run to its end since the routing fix; R11's trial 2 left 69 violations after the first iteration of the same case, so it would fail as it must, but that rests on R11, not on a run of the target.
+* ``make eco-fault`` (release 1.1's ECO stage with its swaps off and detailed routing cut after its first iteration, which must fail on the routing check) ran after the release run in R13's clone, after a first start beside ``--release`` had been stopped for memory. It placed the same 36 hold buffers, took the rule off 186 unchanged nets, and failed as it must: ``[ERROR FLW-0973] ECO: detailed routing left 69 violations``, then ``eco failed on routing cut short, as it must`` (31 min 30 s). The 69 equal R11's trial 2 after its first iteration.
 * The fix of the ECO route was tried on R10's own ECO case (36 hold buffers) in R11, trial 2, which routed to zero violations; that case was not run again in R13, because release 1.1's ECO stage mends its miss by a delay-cell swap and keeps every wire.
 * The trunk nets' ``TAPER`` wires: after the route, the restored rule's nets hold wires that the database marks as default-rule (tapered) wires. Their geometry is unchanged, but sign-off counts them as rerouted (185 of the 211), the extraction reads them slightly differently (section Timing by Corner), and a later router would treat them as default-rule wires. Restoring their wires from the start database after detailed routing, in place of the rule alone, would avoid it; that was not tried.

@@ -106,7 +106,7 @@ None of these fails a limit of the specification. Each is a weakness, an estimat
 - The tree builder still inserts its own delay buffers in the flow's two-corner session (41 BUFx12, ungated, 0.38 mW at full load and idle), although `-delay_buffer_derate 0` kept them out of the one-corner trials and `flow/clock_route.mk` says that the tree is built without them. The downsizing does not reach them.
 - Hold after routing is thin at SS: +2.2 ps, on the scan input path that the ECO stage's delay-cell swap mended (R10). Input ports count their minimum delay of 0 ps from the register nearest the clock's mean, so a port path into a late branch is the first to miss.
 - Release 1.1's own `make signoff` ran in two clones (R10). Its database has since been rebuilt from synthesis in one run: R13's `make signoff` built `7_eco` from a clean clone with R10's DEF and netlist, byte for byte, on the way to release 1.2. Release 1.1's sign-off configuration itself (`make signoff-base`) was not run again in R13.
-- The ECO stage repairs a setup miss by threshold swaps and a hold miss by delay-cell swaps, both without new wires, and only then by placement and routing. That last path did not converge in clone A of R10 (1,001 and 936 violations), because detailed routing rerouted every net with a non-default rule. With those rules taken off for the route it routed R10's case to zero violations (R11, trial 2) and the REVISION ECO too (R13), but in R11 its hold repair, judged on placement estimates, left one endpoint at -0.1 ps at SS; that database is not released. `make eco-fault` was not rerun after the fix: by reasoning it still fails, since the first iteration leaves 69 violations. After the route, the trunk nets' DEF segments read `TAPER` under their restored rule; their geometry is unchanged.
+- The ECO stage repairs a setup miss by threshold swaps and a hold miss by delay-cell swaps, both without new wires, and only then by placement and routing. That last path did not converge in clone A of R10 (1,001 and 936 violations), because detailed routing rerouted every net with a non-default rule. With those rules taken off for the route it routed R10's case to zero violations (R11, trial 2) and the REVISION ECO too (R13), but in R11 its hold repair, judged on placement estimates, left one endpoint at -0.1 ps at SS; that database is not released. `make eco-fault` still fails as it must after the fix (69 violations after the first iteration, R13). After the route, the trunk nets' DEF segments read `TAPER` under their restored rule; their geometry is unchanged.
 - Release 1.2's ECO script `eco/revision/eco.tcl` repeats the opening lines of `flow/eco.tcl` (reading inputs, outputs and reports, 16 lines) rather than sharing them; they were left apart so that release 1.1's stage keeps its inputs.
 - The flow's finish stage still prints its own static drop (4.36% on VDD in R7), which uses the timer's default activity and the kit's bank view. runs/r8_ir_drop.rst traces it to sign-off's 1.32% and 1.60% step by step, and the limit is read against sign-off's figure, which counts the workload's activity and 1.5 mW per bank.
 - Surviving mutant: `u_front.u_index.advance` stuck at 1 where it enables the index unit's charge queue. The extra writes happen only while the transform holds the charge and the write pointer stands still, so they store the same value into a free entry, and no port-level test can see them. This rests on reasoning, not on a proof.
