@@ -58,7 +58,7 @@ The following table lists every finding.
    * - DR-8
      - The lanes were given 1,792 um2 for about 1,700 um2 of cells, about 94% full.
      - serious
-     - The lanes get 0.28 to 0.45 W at full height plus the centre band to 0.55 W, about 4,200 um2.
+     - The lanes get 0.28 to 0.45 W at full height plus the centre band to 0.55 W, about 6,700 um2.
      - density map and layout picture of the first placed run
    * - DR-9
      - The kit's SRAM view counts 1.345 pJ per clock edge, about 6 mW per bank, on top of the 1.5 mW that the requirements count.

@@ -108,7 +108,7 @@ Counted in rising edges of the domain's clock, with E1 the first edge at which t
    * - ``rst_n``
      - ``atom_ready``
      - low from just after E2, and an atom taken at E1 or E2 is discarded
-     - low through CLEAR (at most 130 cycles) and IDLE, until the first CTRL.APPLY
+     - low through CLEAR and IDLE (Charge Spreader Interface, section Timestep Sequence), until the first CTRL.APPLY
    * - ``rst_n``
      - ``mesh_valid``, ``mesh_last``
      - low from just after E2, and a stream in progress is abandoned

@@ -302,7 +302,7 @@ GRID and the six coefficients are staged. Writing them changes only the staging 
 The core loads the pending set into its working set, and clears PENDING, in either of two cases:
 
 * when ACCUMULATE starts (after IDLE or after READOUT),
-* during ACCUMULATE, if no atom of the current timestep had been accepted at or before the ``clk`` edge at which the core sees APPLY.
+* during ACCUMULATE, if no atom of the current timestep had been accepted at or before the ``clk`` edge at which the core sees APPLY; the set loads, and PENDING clears, on the ``clk`` edge after the one at which the core sees APPLY.
 
 A timestep therefore never runs with a mix of two sets. Software that writes the box and APPLY after ``mesh_last`` and before it offers the first atom of the next timestep gets the new set for that timestep, and STATUS.PENDING clears without further atoms. Once an atom of the timestep has been accepted, an APPLY waits for the next timestep.
 
@@ -311,7 +311,7 @@ Commands
 
 A write takes effect at the ``clk_reg`` edge at which BVALID rises. A CTRL command is then seen by the core at the next rising edge of ``clk``, 889 ps later. Bits written as 0 do nothing, and APPLY and FLUSH written together both act.
 
-FLUSH ends the current timestep without an atom that carries ``atom_last``. It acts only in ACCUMULATE and is ignored in every other state. It is also ignored while an atom with ``atom_last`` is still in the input buffer or leaves it on the edge at which the core sees FLUSH, because that atom already ends the timestep. Otherwise every atom accepted at or before the edge at which the core sees FLUSH belongs to the timestep. If the input buffer holds atoms, the youngest of them is marked last and the timestep ends when it leaves the buffer. If the buffer is empty, ACCUMULATE ends at once, and DRAIN waits for the atoms already in the datapath. A FLUSH with no atoms in the timestep gives a full stream of zero beats. ``atom_ready`` may be low for a few cycles after FLUSH is seen. Atoms accepted after that edge belong to the next timestep.
+FLUSH ends the current timestep without an atom that carries ``atom_last``. It acts only in ACCUMULATE and is ignored in every other state. It is also ignored while an atom with ``atom_last``, or one that an earlier FLUSH marked last, waits in the input buffer or leaves it on the edge at which the core sees FLUSH, because that atom already ends the timestep. Otherwise every atom accepted at or before the edge at which the core sees FLUSH belongs to the timestep. If the input buffer holds atoms, the youngest of them is marked last and the timestep ends when it leaves the buffer. If the buffer is empty, ACCUMULATE ends at once, and DRAIN waits for the atoms already in the datapath. A FLUSH with no atoms in the timestep gives a full stream of zero beats. ``atom_ready`` may be low for a few cycles after FLUSH is seen. Atoms accepted after that edge belong to the next timestep.
 
 Access outcomes
 ---------------
@@ -344,7 +344,7 @@ The outcome wherever two requests meet on one register, port or resource is give
      - the set stays pending and is loaded when the next ACCUMULATE starts
    * - APPLY during CLEAR or IDLE
      - the set stays pending; ACCUMULATE starts with it once CLEAR has ended
-   * - FLUSH outside ACCUMULATE, or while an atom with ``atom_last`` waits in the input buffer
+   * - FLUSH outside ACCUMULATE, or while an atom with ``atom_last``, or one that an earlier FLUSH marked last, waits in the input buffer
      - ignored
    * - FLUSH with no atoms
      - a full mesh of zeros is streamed out
@@ -353,12 +353,12 @@ The outcome wherever two requests meet on one register, port or resource is give
    * - two updates of one grid point in flight
      - both are added; the result does not depend on their order, because sums wrap
 
-Only one write and one read are in progress at a time. AWREADY and WREADY stay low from the acceptance of a write until its response has been accepted, and ARREADY stays low from the acceptance of a read until its data has been accepted.
+Only one write and one read are in progress at a time. AWREADY stays low from the acceptance of a write's address, and WREADY from the acceptance of its data, until its response has been accepted, and ARREADY stays low from the acceptance of a read until its data has been accepted.
 
 Timestep Sequence
 =================
 
-After a core reset the block clears every word of the eight banks (CLEAR, 130 cycles or fewer) and waits in IDLE until a set is applied. It then takes atoms in ACCUMULATE. An atom with ``atom_last``, or a FLUSH, ends the timestep. DRAIN waits for the last update to be written, and READOUT streams the mesh and clears it. ACCUMULATE then resumes with the atoms that wait in the input buffer.
+After a core reset the block clears every word of the eight banks (CLEAR) and waits in IDLE until a set is applied. CLEAR ends at most 130 ``clk`` edges after the second edge at which ``rst_n`` is sampled high. The block then takes atoms in ACCUMULATE. An atom with ``atom_last``, or a FLUSH, ends the timestep. DRAIN waits for the last update to be written, and READOUT streams the mesh and clears it. ACCUMULATE then resumes with the atoms that wait in the input buffer. It resumes on the ``clk`` edge after the one that transfers the beat with ``mesh_last``, and a FLUSH seen on that edge is ignored.
 
 ``atom_ready`` is low during reset, CLEAR and IDLE, while the input buffer is full, and for a few cycles after FLUSH is seen. ``mesh_valid`` is high only in READOUT. The block is built with four lanes (Charge Spreader Specification, section 3). With even dimensions and no backpressure it takes one atom every 16 cycles, and each group of eight points takes two cycles. An odd dimension whose stencil wraps puts two or more points of one group into one bank. That group then takes 4 or 8 cycles when four or eight of its points share a bank, and each cycle beyond two counts as a conflict cycle in CONFLICTS. Under a steady ``mesh_ready`` the readout sends one beat per cycle.
 
@@ -378,5 +378,6 @@ A register reset (``rst_reg_n``) alone does the following:
 * Every AXI ready and valid output goes low, and a transaction in progress is abandoned without a response.
 * The staging registers and STATUS.ERROR return to their reset values.
 * The core keeps running with its working set, and a pending set stays pending.
+* A write that takes effect at E1 or E2 still acts, although its response may be lost.
 
 A request may be offered in the first cycle after a reset ends. It is accepted once the ready outputs rise and completes normally.

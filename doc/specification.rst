@@ -257,7 +257,7 @@ The floorplan follows the data flow from west to east. The regions are given in 
    * - readout
      - centre band, 0.75 W to the east edge
 
-Banks stand upright in facing pairs, one mirrored (MY) so that both pin edges face a shared channel of about 15 um that holds the two slices. The centre band between the rows is about 56 um high. The lanes, the densest logic, get about 4,200 um2 for about 1,700 um2 of cells. Macros keep a halo for taps and hold buffers. The regions are placement intent, checked on the density map, and become guides only where the placer strays.
+Banks stand upright in facing pairs, one mirrored (MY) so that both pin edges face a shared channel of about 15 um that holds the two slices. The core is 195.696 x 151.2 um and the 33.6 um banks sit flush with both edges, so the centre band between the rows is 84.0 um high. The lanes, the densest logic, get about 6,700 um2 for about 1,700 um2 of cells. Macros keep a halo for taps and hold buffers. The regions are placement intent, checked on the density map, and become guides only where the placer strays.
 
 Pins are on M4 and M6 on the west and east edges and on M5 and M7 on the north and south edges. The atom pins are centred on the west edge and the mesh pins on the east edge. The AXI pins lie over the register file, between 0 and 0.28 W on the north edge. Clock, reset and scan pins lie on the south edge between 0.28 and 0.45 W, clear of the south bank row.
 
@@ -307,7 +307,7 @@ Cells are LVT by default. SLVT is used only where repair needs it, and stays at 
 Test
 ====
 
-Scan uses 16 chains, 15 on ``clk`` and one on ``clk_reg``, so no chain crosses clocks. ASAP7's scan flop has only QN, so chains invert. The SRAMs are not scanned, and no chain ends on a synchronizer's first stage. The chains are stitched by location after the first global placement. The flops of ``clk`` are cut into fifteen strips of equal count from west to east, and each chain runs north through the west half of its strip and back south through the east half, so that both ends lie near the scan pins on the south edge. The chains hold 599 or 600 flops on ``clk`` and 407 on ``clk_reg``.
+Scan uses 16 chains, 15 on ``clk`` and one on ``clk_reg``, so no chain crosses clocks. ASAP7's scan flop has only QN, so chains invert. The SRAMs are not scanned, and no chain ends on a synchronizer's first stage. The chains are stitched after the first global placement: the flops of each clock net of ``clk`` are taken together, net after net from west to east, and that sequence is cut into fifteen chains of equal length. After the clock tree, each chain is reordered by falling clock arrival (Charge Spreader Integration Notes, section Scan). The chains hold 599 or 600 flops on ``clk`` and 407 on ``clk_reg``.
 
 The testbench is written from this specification and the Charge Spreader Interface, and checks the mesh, the beat stream and the counters against its own reference. Its sustained workload at even dimensions prints ``FIGURE cycles_per_atom`` and ``FIGURE updates_per_cycle`` and gives the activity for power, and an idle run gives the idle power figure. The reference model in ``model/`` computes the same mesh, beat stream and counters in Python and writes test vectors into ``tests/cases/``.
 
