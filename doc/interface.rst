@@ -262,8 +262,8 @@ The register file sits on ``clk_reg`` and is reached over AXI4-Lite. Addresses a
    * - 0x03C
      - REVISION
      - R
-     - 0x0004_0102
-     - bits 23:16 grid updates per cycle (4), bits 15:8 major release (1), bits 7:0 minor release (2); from release 1.2 on
+     - 0x0004_0102 at LANES = 4
+     - bits 23:16 LANES, the grid updates per cycle; bits 15:8 major release (1), bits 7:0 minor release (2); from release 1.2 on
 
 Unused bits read as 0 and are ignored on writes. The reset values of GRID and the coefficients give a 16 x 16 x 8 grid and the unit box.
 
@@ -333,7 +333,7 @@ The outcome wherever two requests meet on one register, port or resource is give
    * - read of an unmapped address (0x00C, 0x028, 0x02C, 0x040 to 0xFFF, and 0x03C in releases 1.0 and 1.1)
      - RRESP is SLVERR (2), RDATA is 0, STATUS.ERROR is set
    * - read of REVISION (release 1.2)
-     - RRESP is OKAY, RDATA is 0x0004_0102, STATUS is unchanged
+     - RRESP is OKAY, RDATA is REVISION's value, STATUS is unchanged
    * - an access that sets STATUS.ERROR and a write of 1 to STATUS.ERROR on the same edge (the edge at which RVALID or BVALID rises)
      - the new error wins: ERROR is set
    * - GRID write with Kx or Ky outside 8 to 16, or Kz outside 4 to 8

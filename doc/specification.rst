@@ -316,9 +316,9 @@ Releases and ECOs
 
 Release 1.0 and release 1.1 are built from the RTL in ``rtl/`` by the flow in ``flow/``. Release 1.1 ends in the ECO stage's database ``7_eco``, which holds the timing repair that the extracted routing needed (one delay-cell swap in run R10).
 
-Release 1.2 adds the read-only REVISION register at offset 0x03C, so that software can tell the releases apart. A read returns 0x0004_0102: the grid updates per cycle (4) in bits 23:16, the major release in bits 15:8 and the minor release in bits 7:0. Releases 1.0 and 1.1 answer a read there with SLVERR, as at the other holes below 0x040. The Charge Spreader Interface, section Registers, gives the register and the outcome at every hole.
+Release 1.2 adds the read-only REVISION register at offset 0x03C, so that software can tell the releases apart. A read returns LANES, the grid updates per cycle, in bits 23:16, the major release in bits 15:8 and the minor release in bits 7:0, so the delivered LANES = 4 build reads 0x0004_0102. The register file takes LANES from the top. Releases 1.0 and 1.1 answer a read there with SLVERR, as at the other holes below 0x040. The Charge Spreader Interface, section Registers, gives the register and the outcome at every hole.
 
-Release 1.2 is an ECO on release 1.1's routed database, so that the verified layout of release 1.1 is kept. Release 1.1's RTL, testbench and scripts stay as they are, and ``make`` still rebuilds ``7_eco``. The RTL and testbench changes are patches in ``eco/revision/``, which ``make revision-src`` applies to copies in ``build/revision/src``. The patched RTL is synthesised as the flow variant ``revision`` with release 1.1's synthesis settings. Its netlist is the reference for equivalence, and ``scripts/netlist_cones.py`` compares it with release 1.1's synthesis register by register. Exactly five registers of the register file change their next state: ``s_axil_rdata[1]``, ``s_axil_rdata[8]``, ``s_axil_rdata[18]``, ``s_axil_rresp[1]`` and ``error``. Every other register, clock-gate enable and output is proved equal.
+Release 1.2 is an ECO on release 1.1's routed database, so that the verified layout of release 1.1 is kept. Release 1.1's RTL, testbench and scripts stay as they are, and ``make`` still rebuilds ``7_eco``. The RTL and testbench changes are patches in ``eco/revision/``, which ``make revision-src`` applies to copies in ``build/revision/src``. The patched bench checks REVISION in its regs run, bits 23:16 against LANES and against the rate at which atoms enter, and ``make revision-lanes8`` runs it on copies built at LANES = 8, every run but vectors, whose files hold the conflict counts of LANES = 4. The patched RTL is synthesised as the flow variant ``revision`` with release 1.1's synthesis settings. Its netlist is the reference for equivalence, and ``scripts/netlist_cones.py`` compares it with release 1.1's synthesis register by register. Exactly five registers of the register file change their next state: ``s_axil_rdata[1]``, ``s_axil_rdata[8]``, ``s_axil_rdata[18]``, ``s_axil_rresp[1]`` and ``error``. Every other register, clock-gate enable and output is proved equal.
 
 The ECO script ``eco/revision/eco.tcl`` makes that change on ``7_eco`` with nine cells, which the following table lists. The cells are named ``u_regs/eco_revision_*`` and their output nets ``u_regs/revision_*``, because a cell and a net of one name cannot stand in the written netlist.
 

@@ -7,7 +7,8 @@
 # Each step keeps the thread count that its own target pins.
 
 CI_SOURCE_STEPS := model-test power-ratio-test power-split-fault four-state signoff-function \
-                   revision-function revision-bench-locked revision-bench-fault four-state-revision
+                   revision-function revision-bench-locked revision-bench-fault four-state-revision \
+                   revision-lanes8 revision-lanes8-fault
 CI_PLACED_STEPS := ci-place check-floorplan-fault utilization-floorplan scan-shift-placed \
                    revision-cones-ci
 CI_STEPS        := $(CI_SOURCE_STEPS) place-gp $(CI_PLACED_STEPS)

@@ -10,7 +10,8 @@
         revision-start-check-fault revision-signoff-full revision-power-idle revision-power-ratio \
         revision-utilization revision-scan-shift revision-clock-report revision-release \
         revision-handoff revision-handoff-check revision-handoff-check-fault revision-lef-check \
-        revision-lef-check-fault four-state-revision revision-cones-ci revision-handoff-all
+        revision-lef-check-fault four-state-revision revision-cones-ci revision-handoff-all \
+        revision-lanes8 revision-lanes8-fault
 
 #--------------------------------------------------------------------------
 # Start database
@@ -61,6 +62,34 @@ revision-bench-fault:
 	@grep -qE "fail run/test=regs: BENCH FAIL \[regs\].*revision" $(REV_DIR)_fault/bench.log \
 	  || { echo "the bench failed, but not on REVISION in the regs run"; exit 1; }
 	@echo "the REVISION bench failed on release 1.1's RTL, as it must"
+
+# The patched bench on copies of the patched RTL and bench built at
+# LANES = 8 (scripts/revision_lanes.py sets the top's default and the
+# bench's setting, since the bench does not override parameters). Every run
+# but vectors, whose files hold the conflict counts of LANES = 4. The regs
+# run checks REVISION bits 23:16 against LANES and against the rate at
+# which atoms enter.
+REV8_DIR := build/revision_lanes8
+
+revision-lanes8:
+	@$(MAKE) --no-print-directory revision-src REV_DIR=$(REV8_DIR)
+	@python3 scripts/revision_lanes.py $(REV8_DIR) 8
+	$(REV_SIGNOFF) --only bench -D rev=$(REV8_DIR) --out build/signoff/revision_lanes8
+
+# The LANES = 8 build whose register file is instantiated without LANES,
+# and so reads 4 grid updates per cycle, must fail in the regs run, on
+# REVISION.
+revision-lanes8-fault:
+	@$(MAKE) --no-print-directory revision-src REV_DIR=$(REV8_DIR)_fault
+	@python3 scripts/revision_lanes.py $(REV8_DIR)_fault 8 --drop-regs-lanes
+	@if $(REV_SIGNOFF) --only bench -D rev=$(REV8_DIR)_fault --out build/signoff/revision_lanes8_fault \
+	     > $(REV8_DIR)_fault/bench.log 2>&1; then \
+	  cat $(REV8_DIR)_fault/bench.log; \
+	  echo "the REVISION test passed at LANES = 8 with the register file at LANES = 4"; exit 1; fi
+	@grep -E "^(PASS|FAIL)|fail run" $(REV8_DIR)_fault/bench.log
+	@grep -qE "fail run/test=regs: BENCH FAIL \[regs\].*revision" $(REV8_DIR)_fault/bench.log \
+	  || { echo "the bench failed, but not on REVISION in the regs run"; exit 1; }
+	@echo "the LANES = 8 bench failed on REVISION with the register file at LANES = 4, as it must"
 
 four-state-revision: revision-src
 	FOUR_STATE_DESIGN=$(REV_DIR)/design.json FOUR_STATE_DIR=build/tb/four_state_revision scripts/four_state.sh
@@ -146,7 +175,8 @@ revision-handoff-all:
 # that read the full run's parasitics and reports, and the release bars
 REV_SIGNOFF_FIRST := revision-signoff-full revision-power-idle revision-start-check \
                      revision-start-check-fault revision-cones revision-cones-fault \
-                     revision-bench-locked revision-bench-fault revision-utilization \
+                     revision-bench-locked revision-bench-fault revision-lanes8 \
+                     revision-lanes8-fault revision-utilization \
                      revision-scan-shift four-state-revision revision-lef-check-fault \
                      revision-handoff-all
 REV_SIGNOFF_THEN  := revision-clock-report revision-power-ratio revision-release

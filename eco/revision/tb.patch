@@ -1,6 +1,6 @@
 --- a/tb/csu_tb.sv
 +++ b/tb/csu_tb.sv
-@@ -3082,6 +3082,338 @@
+@@ -3082,6 +3082,391 @@
    endtask
  
    // ==========================================================================
@@ -8,7 +8,8 @@
 +  // ==========================================================================
 +
 +  localparam logic [11:0] ADDR_REVISION  = 12'h03C;
-+  localparam logic [31:0] REVISION_VALUE = 32'h0004_0102;
++  // bits 23:16 are the grid updates per cycle, the LANES of the build
++  localparam logic [31:0] REVISION_VALUE = {8'h00, 8'(LANES), 8'h01, 8'h02};
 +  localparam logic [31:0] ERROR_CLEAR    = 32'h0000_0100;
 +
 +  // The monitor leaves 0x03C and the holes below 0x040 unjudged, so the
@@ -127,6 +128,57 @@
 +    rst_n = 1'b1;
 +    if (both)
 +      rst_reg_n = 1'b1;
++  endtask
++
++  // Bits 23:16 against the rate at the ports: at even dimensions and
++  // without backpressure, atoms from the eighth on enter every 64 / LANES
++  // cycles (specification, section Banks, Groups and Conflicts).
++  task automatic revision_rate();
++    int          count;
++    int          t;
++    int          first;
++    longint      period;
++    int          misses;
++    logic [31:0] value;
++    logic [1:0]  response;
++    bit          aborted;
++
++    count      = 24;
++    ready_mode = READY_STEADY;
++    stage(random_set(8, 8, 4));
++    apply_staged();
++    wait_pending_clear(200, "revision: APPLY before the rate");
++    t = collecting_timestep;
++    queue_random_atoms(count, 0, 1);
++    wait_timesteps(timesteps_seen + 1, 20 * count + 4000);
++    wait_quiet(2000);
++    check_counters("revision: rate");
++    revision_checks++;
++    if (timestep_atoms[t] != count) begin
++      fail($sformatf("revision: rate: timestep %0d holds %0d atoms, expected %0d", t, timestep_atoms[t], count));
++      return;
++    end
++    first  = timestep_first_atom[t];
++    period = atom_accept_cycle[first + 9] - atom_accept_cycle[first + 8];
++    misses = 0;
++    for (int a = 9; a < count; a++)
++      if (atom_accept_cycle[first + a] - atom_accept_cycle[first + a - 1] != period)
++        misses++;
++    if (misses != 0 || period <= 0 || 64 % period != 0) begin
++      fail($sformatf("revision: rate: atoms after the eighth entered %0d cycles apart, with %0d other intervals",
++                     period, misses));
++      return;
++    end
++
++    axi_read(ADDR_REVISION, 0, value, response, aborted);
++    revision_checks++;
++    if (aborted || response !== OKAY)
++      fail($sformatf("revision: rate: read of REVISION gave RRESP %0d", response));
++    else if (value[23:16] !== 8'(LANES) || value[23:16] !== 8'(64 / period))
++      fail($sformatf("revision: REVISION bits 23:16 read %0d; the build has LANES = %0d, and atoms entered every %0d cycles, %0d grid updates per cycle",
++                     value[23:16], LANES, period, 64 / period));
++    note($sformatf("revision: bits 23:16 read %0d, LANES = %0d, an atom every %0d cycles",
++                   value[23:16], LANES, period));
 +  endtask
 +
 +  task automatic test_revision();
@@ -330,6 +382,7 @@
 +    revision_access(1'b0, "after both resets");
 +    wait_state(STATE_IDLE, CLEAR_LIMIT + 100, "revision: CLEAR after both resets");
 +    revision_timestep("revision: after both resets");
++    revision_rate();
 +    revision_read(ADDR_REVISION, 0, 1'b0, "at the end");
 +
 +    note($sformatf("revision: %0d checks of REVISION, the holes and STATUS.ERROR", revision_checks));
@@ -339,7 +392,7 @@
    // Sequence
    // ==========================================================================
  
-@@ -3099,7 +3431,7 @@
+@@ -3099,7 +3484,7 @@
        "odd":          test_odd();
        "kz56":         test_kz56();
        "backpressure": test_backpressure();
