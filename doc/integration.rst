@@ -4,7 +4,7 @@ Charge Spreader Integration Notes
 
 .. sectnum::
 
-The charge spreader (``csu``) is a flat ASAP7 hard macro of 200.016 x 155.52 um with one supply pair, two clocks from one source, and three interfaces on three edges. It takes atoms from the pair-list block at its west edge, streams the finished charge mesh to the FFT block at its east edge, and is configured over AXI4-Lite at its north edge. The chip carries eight copies, one per simulation replica. These notes give what the chip top level must provide and what it receives. Figures that come from a run name it. R10 is the run of release 1.1, whose sign-off ended SIGNOFF PASS, and whose database ``7_eco`` the views of release 1.1 are written from. R13 is the run of release 1.2, which adds the read-only REVISION register (Charge Spreader Interface, section Registers) as an ECO on ``7_eco``; its views are written from the ECO's database ``8_revision`` (section Views). R7 was the run of release 1.0. Unless a figure names R13, it is R10's; release 1.2 keeps release 1.1's pins, outline, clock tree and placement.
+The charge spreader (``csu``) is a flat ASAP7 hard macro of 200.016 x 155.52 um with one supply pair, two clocks from one source, and three interfaces on three edges. It takes atoms from the pair-list block at its west edge, streams the finished charge mesh to the FFT block at its east edge, and is configured over AXI4-Lite at its north edge. The chip carries eight copies, one per simulation replica. These notes give what the chip top level must provide and what it receives. Figures that come from a run name it. R10 is the run of release 1.1, whose sign-off ended SIGNOFF PASS, and whose database ``7_eco`` the views of release 1.1 are written from. R14 is the run of release 1.2, which adds the read-only REVISION register (Charge Spreader Interface, section Registers) as an ECO on ``7_eco``; its views are written from the ECO's database ``8_revision`` (section Views). R7 was the run of release 1.0. Unless a figure names R13 or R14, whose figures are equal, it is R10's; release 1.2 keeps release 1.1's pins, outline, clock tree and placement.
 
 Pins and Neighbours
 ===================
@@ -266,7 +266,7 @@ The block is handed over as the views of the following table, all written by ``m
    * - ``MANIFEST``
      - size and SHA-256 of every file, the commit, the run and the database that made them
 
-Release 1.2's views are written the same way from ``8_revision`` by ``make revision-handoff`` into ``build/handoff_revision``, and read back by ``make revision-handoff-check`` (R13: HANDOFF-CHECK PASS, every fault of ``make revision-handoff-check-fault`` caught). Their abstract is byte for byte release 1.1's (``make revision-lef-check``), so a top that placed release 1.1 takes release 1.2 without a change of its floorplan or pins. The netlist, GDS, parasitics and timing models differ by the nine cells of the ECO and their nets. Against the read-back table below (R10), R13's read-back table (``build/handoff_check_revision/clean/comparison.rst``) moved by at most 0.6 ps: the late insertion at the ``clk_reg`` pin reads 418.5 ps at SS (417.9 in R10) and 246.3 ps at FF (246.0), and the AXI4-Lite outputs' late clock to output 688.3 ps at SS (687.9), because the clock trunk nets' extraction changed slightly (runs/r13_release.rst, section Timing by Corner).
+Release 1.2's views are written the same way from ``8_revision`` by ``make revision-handoff`` into ``build/handoff_revision``, and read back by ``make revision-handoff-check`` (R14: HANDOFF-CHECK PASS, every fault of ``make revision-handoff-check-fault`` caught). Their abstract is byte for byte release 1.1's (``make revision-lef-check``), so a top that placed release 1.1 takes release 1.2 without a change of its floorplan or pins. The netlist, GDS, parasitics and timing models differ by the nine cells of the ECO and their nets. Against the read-back table below (R10), the read-back table of R13 and R14 (``build/handoff_check_revision/clean/comparison.rst``) moved by at most 0.6 ps: the late insertion at the ``clk_reg`` pin reads 418.5 ps at SS (417.9 in R10) and 246.3 ps at FF (246.0), and the AXI4-Lite outputs' late clock to output 688.3 ps at SS (687.9), because the clock trunk nets' extraction changed slightly (runs/r13_release.rst, section Timing by Corner).
 
 The SDC is ``constraints/csu_integration.sdc`` with the two reference registers of the port budgets named for the database, so that the budgets count from the mean clock arrival as in sign-off. It reads no other file and sets no driving cell. The timing views are written from it with the references left empty, and their setup, hold and clock to output do not depend on the port budgets. The models carry no derate and no uncertainty, so the top applies its own.
 
@@ -549,7 +549,7 @@ The block and its views are rebuilt from a clean checkout with the following com
    * - Command
      - Result
    * - ``make signoff``
-     - on release 1.2's commit: synthesis through routing, fill, GDS and the ECO stage of release 1.1 (``7_eco.odb``, ``7_eco.gds``), the REVISION ECO (``8_revision.odb``, ``8_revision.gds``), every sign-off check of ``signoff/csu_revision.toml`` on that database, the project's own scripts, the hand-off views of ``8_revision`` and their read-back, with one summary (run R13, 5 h 21 min on 15 cores, 33.6 GB at most, in the ECO's detailed routing). On release 1.1's and 1.0's commits it builds and signs off ``7_eco`` (runs R10 and R7).
+     - on release 1.2's commit: synthesis through routing, fill, GDS and the ECO stage of release 1.1 (``7_eco.odb``, ``7_eco.gds``), the REVISION ECO (``8_revision.odb``, ``8_revision.gds``), every sign-off check of ``signoff/csu_revision.toml`` on that database, the project's own scripts, the hand-off views of ``8_revision`` and their read-back, with one summary (run R13, 5 h 21 min on 15 cores, 34.4 GB at most, in the ECO's detailed routing; R14 built the layout in 1 h 15 min and signed it off in 48 min on a faster machine). On release 1.1's and 1.0's commits it builds and signs off ``7_eco`` (runs R10 and R7).
    * - ``make signoff-base``
      - on release 1.2's commit: release 1.1's sign-off steps on ``7_eco``
    * - ``make final``, ``make signoff-full``

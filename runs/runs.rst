@@ -158,8 +158,17 @@ Every flow run that decided something is listed below, with the stage it reached
      - +2.7
      - 96,203
      - 12,172
+   * - R14
+     - 7786447
+     - REVISION ECO, sign-off
+     - func
+     - +30.6
+     - 0
+     - +2.7
+     - 96,203
+     - 12,172
 
-Cells are synthesized cells at global placement and placed cells (taps excluded) after detailed placement and later stages. R2 was an intermediate netlist whose counts were not kept. R9's F1 is the tree trial with the flow's own tree stage (cells after that stage, on R7's placed database), whose timing after global routing was not measured. R10's worst hold is at SS (+5.2 ps at FF). R11's T2 is the ECO stage's placement and routing path on R10's ``6_final`` with its swaps off (36 hold buffers), timed by the stage on its own extraction; its database is not released. R12 rehearsed release 1.2 on R10's database and was cut off before its verdict, so it has no row. R13's cells are placed cells of ``8_revision``; its worst hold is at SS (+5.2 ps at FF).
+Cells are synthesized cells at global placement and placed cells (taps excluded) after detailed placement and later stages. R2 was an intermediate netlist whose counts were not kept. R9's F1 is the tree trial with the flow's own tree stage (cells after that stage, on R7's placed database), whose timing after global routing was not measured. R10's worst hold is at SS (+5.2 ps at FF). R11's T2 is the ECO stage's placement and routing path on R10's ``6_final`` with its swaps off (36 hold buffers), timed by the stage on its own extraction; its database is not released. R12 rehearsed release 1.2 on R10's database and was cut off before its verdict, so it has no row. R13's and R14's cells are placed cells of ``8_revision``; their worst hold is at SS (+5.2 ps at FF).
 
 Records
 =======
@@ -179,3 +188,4 @@ The records of the runs are:
 * ``r11_eco_route.rst``: why the ECO stage's detailed routing did not converge in R10 (every net with a non-default rule was rerouted), and the fix, routed to zero violations on R10's case.
 * ``r12_revision_rehearsal.rst``: the rehearsal of release 1.2's ``make signoff`` on R10's database, cut off by a machine stop before its verdict.
 * ``r13_release.rst``: the run of release 1.2: ``make signoff`` from a fresh clone, release 1.1's database rebuilt with R10's sums, the REVISION ECO, its frozen figures, timing beside R10 and the hand-off views. ``signoff.csv`` holds its figures (rows ``csu_revision``).
+* ``r14_release.rst``: the run of release 1.2 on commit 7786447, after REVISION bits 23:16 were made to follow LANES: the unchanged netlist at LANES = 4, the bench at LANES = 4 and 8 with its fault cases, and sign-off with R13's figures.

@@ -8,17 +8,17 @@ The picture is the routed design of release 1.1 (run R10, commit f710306), with 
 
 ## Status
 
-**Release 1.2 is commit ee9a77b. Status: signed off (SIGNOFF PASS).** Release 1.2 adds the read-only REVISION register (offset 0x03C; bits 23:16 give LANES, the grid updates per cycle, so the delivered LANES = 4 build reads 0x0004_0102) as an ECO on release 1.1's routed database `7_eco`: the RTL and testbench changes are patches in `eco/revision/`, the change is a nine-cell script on the routed database (`eco/revision/eco.tcl`), and it is signed off by its own configuration `signoff/csu_revision.toml`, with release 1.1's limits and a `[frozen]` table (doc/specification.rst, section Releases and ECOs). Run R13 (runs/r13_release.rst) ran `make signoff` once on commit ee9a77b in a fresh clone with an empty HOME and an empty build folder: it built release 1.1's database from synthesis to `7_eco`, whose DEF and netlist have R10's SHA-256 sums, ran the ECO and every sign-off step, and ended `signoff: 16 passed, 0 failed` with `SIGNOFF PASS csu_revision: 30 passed; not applicable: antenna, rebuilt, levels, record` (5 h 20 min). `signoff run signoff/csu_revision.toml --release` in the same run ended `SIGNOFF PASS csu_revision: 31 passed; not applicable: antenna, rebuilt, levels`, and `make handoff`, `make handoff-check` and `make handoff-check-fault` on the ECO's database passed. Frozen figures against `7_eco` (sign-off's `frozen` check): 9 cells added, 0 moved, 0 removed, 0 resized, 211 nets rerouted, and no change of ports, pins, pin order, outline, clock tree or placement. Of the 211 nets, 26 have new wires (the 23 that the ECO cut or added and 3 neighbours); the other 185 are clock trunk nets whose wires are unchanged but now read `TAPER` after the route. Detailed routing of the ECO left 38, 4, 4 and 0 violations (36 min 50 s). Setup slack is +30.6 ps at SS and hold slack +2.7 ps at SS and +5.2 ps at FF in both modes (R10: +30.6, +2.2 and +5.2). The abstract (LEF) and pins equal release 1.1's. The ECO stage's routing converges since detailed routing keeps the clock trunk nets' wires (runs/r11_eco_route.rst); R10's own ECO case, rerun with that fix, routed to zero violations too.
+**Release 1.2 is commit 7786447. Status: signed off (SIGNOFF PASS).** Release 1.2 adds the read-only REVISION register (offset 0x03C; bits 23:16 give LANES, the grid updates per cycle, so the delivered LANES = 4 build reads 0x0004_0102) as an ECO on release 1.1's routed database `7_eco`: the RTL and testbench changes are patches in `eco/revision/`, the change is a nine-cell script on the routed database (`eco/revision/eco.tcl`), and it is signed off by its own configuration `signoff/csu_revision.toml`, with release 1.1's limits and a `[frozen]` table (doc/specification.rst, section Releases and ECOs). Run R14 (runs/r14_release.rst), in a fresh clone with an empty HOME and an empty build folder, built release 1.1's database from synthesis to `7_eco`, whose DEF and netlist have R10's SHA-256 sums, and the ECO (1 h 15 min), and then ran `make signoff` on commit 7786447 in the same clone, whose stages up to the ECO have the same inputs: it synthesised the patched RTL, ran every sign-off step and ended `signoff: 18 passed, 0 failed` with `SIGNOFF PASS csu_revision: 30 passed; not applicable: antenna, rebuilt, levels, record` (48 min). `signoff run signoff/csu_revision.toml --release` in the same run ended `SIGNOFF PASS csu_revision: 31 passed; not applicable: antenna, rebuilt, levels`, and `make handoff`, `make handoff-check` and `make handoff-check-fault` on the ECO's database passed. At LANES = 4 the patched synthesis is release 1.2's netlist and the ECO its nine cells; the bench reads LANES in bits 23:16 at LANES = 4 and, on copies built at LANES = 8, at LANES = 8 (`make revision-lanes8`). Frozen figures against `7_eco` (sign-off's `frozen` check): 9 cells added, 0 moved, 0 removed, 0 resized, 211 nets rerouted, and no change of ports, pins, pin order, outline, clock tree or placement. Of the 211 nets, 26 have new wires (the 23 that the ECO cut or added and 3 neighbours); the other 185 are clock trunk nets whose wires are unchanged but now read `TAPER` after the route. Detailed routing of the ECO left 38, 4, 4 and 0 violations (12 min 8 s). Setup slack is +30.6 ps at SS and hold slack +2.7 ps at SS and +5.2 ps at FF in both modes (R10: +30.6, +2.2 and +5.2). The abstract (LEF) and pins equal release 1.1's. The ECO stage's routing converges since detailed routing keeps the clock trunk nets' wires (runs/r11_eco_route.rst); R10's own ECO case, rerun with that fix, routed to zero violations too.
 
 **Release 1.1 is commit e0ee03e. Status: signed off (SIGNOFF PASS), with three of its own power and area targets missed.** Release 1.1 recovers standard-cell power and area of release 1.0 at the same RTL, outline, pins, clocks, constraints and limits. Its tree stage builds the clock trees of smaller buffers, balances the gated branches against each other and repairs hold with the kit's delay cell (runs/r9_tree_trials.rst). Run R10 (runs/r10_release.rst) built it in two fresh clones with empty HOME folders: `make signoff` on commit efea814 built the block to the finish stage, where one path missed hold by 0.25 ps, and the ECO stage's placement and routing repair did not converge. Commit f710306 added the ECO stage's delay-cell swap, and `make signoff` ran again in a fresh clone of it with the first clone's build folder, whose stages up to the finish have the same inputs at both commits. It swapped one buffer, kept every wire, and ended `SIGNOFF PASS csu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every project script passed but the clock report, which failed on a fault of its own and passed at SS, TT and FF after its fix (commit 98a10aa). On commit bcfb102, which adds only the recorded figures and the pending rows, `signoff run signoff/csu.toml --release` ended `SIGNOFF PASS csu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `make handoff`, `make handoff-check` and `make handoff-check-fault` built the views into `build/handoff/` and read them back (HANDOFF-CHECK PASS, and every fault caught). The release commit e0ee03e is f710306 with the figures recorded in `runs/signoff.csv`, the missed targets in `signoff/pending` and the clock report's fix. The missed targets are in the table of release targets below.
 
 | Release | Commit | Run | Verdict | Content |
 |---|---|---|---|---|
-| 1.2 | ee9a77b | R13 | signed off (SIGNOFF PASS) by `signoff/csu_revision.toml` | REVISION register at 0x03C, as a nine-cell ECO on release 1.1's `7_eco` |
+| 1.2 | 7786447 | R14 | signed off (SIGNOFF PASS) by `signoff/csu_revision.toml` | REVISION register at 0x03C, bits 23:16 from LANES, as a nine-cell ECO on release 1.1's `7_eco` |
 | 1.1 | e0ee03e | R10 | signed off (SIGNOFF PASS); power, hold cell and placed cell targets missed | power and area recovery: downsized and balanced clock trees, delay-cell hold repair, early and late timing views |
 | 1.0 | e439f67 | R7 | signed off (SIGNOFF PASS) | first release |
 
-Each release builds from its own commit: `make signoff` there needs only the installed tools. On commit ee9a77b and later, `make signoff` builds and signs off release 1.2 and `make signoff-base` signs off release 1.1's `7_eco` with release 1.1's configuration. On commit e439f67, `signoff lock` passes against the current locked files (LOCK PASS, 21 December 2026), so release 1.0 still builds and signs off as it did in R7.
+Each release builds from its own commit: `make signoff` there needs only the installed tools. On release 1.2's commit and later, `make signoff` builds and signs off release 1.2 and `make signoff-base` signs off release 1.1's `7_eco` with release 1.1's configuration. On commit e439f67, `signoff lock` passes against the current locked files (LOCK PASS, 21 December 2026), so release 1.0 still builds and signs off as it did in R7.
 
 The block is flat, with no hardened partition, so flat timing across a hierarchy does not apply to it: sign-off times the whole layout at once.
 
@@ -73,9 +73,9 @@ Three targets were missed, each after several attempts (runs/r9_tree_trials.rst,
 
 ## Release 1.2 targets
 
-Release 1.2's own targets stand in `signoff/csu_revision.toml`, set from the change's estimate of nine cells before the run, and are judged by sign-off against release 1.1's `7_eco`. Every other limit is the specification's, unchanged, and the table of targets and results above holds for release 1.2 as well. R13's figures there equal R10's but for the slacks, which moved by at most 1.13 ps (runs/r13_release.rst, section Timing by Corner), the nine added cells (96,203 placed cells, 12,172.3 um2 of standard cells) and the patched RTL's synthesis (92,952 cells); power (43.92 mW in all), IR drop (1.61% on VSS), utilization (49.20%), coverage and mutants read as in R10.
+Release 1.2's own targets stand in `signoff/csu_revision.toml`, set from the change's estimate of nine cells before the run, and are judged by sign-off against release 1.1's `7_eco`. Every other limit is the specification's, unchanged, and the table of targets and results above holds for release 1.2 as well. R14's figures there equal R10's but for the slacks, which moved by at most 1.13 ps (runs/r13_release.rst, section Timing by Corner, whose figures R14 repeated), the nine added cells (96,203 placed cells, 12,172.3 um2 of standard cells) and the patched RTL's synthesis (92,952 cells); power (43.92 mW in all), IR drop (1.61% on VSS), utilization (49.20%), coverage and mutants read as in R10.
 
-| Target | Limit | Release 1.2 (R13) | Met |
+| Target | Limit | Release 1.2 (R14) | Met |
 |---|---|---|---|
 | Cells added | at most 18 (twice the estimate of 9) | 9 | yes |
 | Cells moved | 0 (fill cells aside) | 0 | yes |
@@ -105,10 +105,11 @@ None of these fails a limit of the specification. Each is a weakness, an estimat
 - The gated branches are balanced at the tree stage on estimated parasitics. After routing their means at SS span 360.3 to 415.0 ps, wider than the 22.7 ps of the tree stage (R10 clock report), and `clk_reg` arrives 25.2 ps after `clk` at SS, because the balance buffers at its root overshoot. The banks lead their slice's registers by 35.3 to 71.6 ps at SS against the planned 50 ps.
 - The tree builder still inserts its own delay buffers in the flow's two-corner session (41 BUFx12, ungated, 0.38 mW at full load and idle), although `-delay_buffer_derate 0` kept them out of the one-corner trials and `flow/clock_route.mk` says that the tree is built without them. The downsizing does not reach them.
 - Hold after routing is thin at SS: +2.2 ps, on the scan input path that the ECO stage's delay-cell swap mended (R10). Input ports count their minimum delay of 0 ps from the register nearest the clock's mean, so a port path into a late branch is the first to miss.
-- Release 1.1's own `make signoff` ran in two clones (R10). Its database has since been rebuilt from synthesis in one run: R13's `make signoff` built `7_eco` from a clean clone with R10's DEF and netlist, byte for byte, on the way to release 1.2. Release 1.1's sign-off configuration itself (`make signoff-base`) was not run again in R13.
+- Release 1.1's own `make signoff` ran in two clones (R10). Its database has since been rebuilt from synthesis in one run: R13 and R14 built `7_eco` from clean clones with R10's DEF and netlist, byte for byte, on the way to release 1.2. Release 1.1's sign-off configuration itself (`make signoff-base`) was not run again in R13 or R14.
 - The ECO stage repairs a setup miss by threshold swaps and a hold miss by delay-cell swaps, both without new wires, and only then by placement and routing. That last path did not converge in clone A of R10 (1,001 and 936 violations), because detailed routing rerouted every net with a non-default rule. With those rules taken off for the route it routed R10's case to zero violations (R11, trial 2) and the REVISION ECO too (R13), but in R11 its hold repair, judged on placement estimates, left one endpoint at -0.1 ps at SS; that database is not released. `make eco-fault` still fails as it must after the fix (69 violations after the first iteration, R13). After the route, the trunk nets' DEF segments read `TAPER` under their restored rule; their geometry is unchanged.
 - Release 1.2's ECO script `eco/revision/eco.tcl` repeats the opening lines of `flow/eco.tcl` (reading inputs, outputs and reports, 16 lines) rather than sharing them; they were left apart so that release 1.1's stage keeps its inputs.
 - The flow's finish stage still prints its own static drop (4.36% on VDD in R7), which uses the timer's default activity and the kit's bank view. runs/r8_ir_drop.rst traces it to sign-off's 1.32% and 1.60% step by step, and the limit is read against sign-off's figure, which counts the workload's activity and 1.5 mW per bank.
+- Sign-off's `rtl` check proves 9,421 of the 9,432 registers of the patched RTL's synthesis equal to the RTL; the other 11, weight registers of the index unit (`u_front.u_index.charge_weight[63]`, `weight3[15]` and 9 more), rest on 64 random runs of 20,000 cycles with no difference (R14). Every register of the register file was proved. `equiv` proves the final netlist equal to that synthesis in full.
 - Surviving mutant: `u_front.u_index.advance` stuck at 1 where it enables the index unit's charge queue. The extra writes happen only while the transform holds the charge and the write pointer stands still, so they store the same value into a free entry, and no port-level test can see them. This rests on reasoning, not on a proof.
 
 ## Tools
@@ -137,7 +138,7 @@ The project needs the machine's `signoff` command, which is its sign-off, togeth
 
 `.ci/run` calls `make ci`. `build/` holds every generated file and is never committed.
 
-`make ci` runs the source checks beside the flow to global placement and then the placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit ee9a77b took 14 min 28 s on 21 December 2026 (15 steps passed), beside the synthesis and placement of R13, and one on commit b89bff0 took 17 min 38 s beside the ECO run of R12.
+`make ci` runs the source checks beside the flow to global placement and then the placed checks side by side, printing each step's log from `build/ci/` as the step ends. A clean run of `.ci/run` with an empty HOME on commit 7786447 took 6 min 37 s on 21 December 2026 (17 steps passed), beside the clock tree stage of R14.
 
 ## Documents
 
