@@ -227,6 +227,11 @@ The project's own steps of ``make signoff`` (logs in ``build/signoff/steps`` of 
 
 The tree had no uncommitted change at the summary: the record check rewrote ``runs/signoff.csv`` with the same figures.
 
+One Invocation
+==============
+
+After the release commit was recorded, ``make signoff`` ran once more on commit 7786447 in a second fresh clone with an empty HOME and an empty build folder, as one invocation, 23:18 to 01:28 UTC (2 h 9 min 48 s, 34.6 GB at most). It built release 1.1's database and the ECO from synthesis and ended with the same summary, ``signoff: 18 passed, 0 failed``, the same verdict and ``--release`` SIGNOFF PASS (31 passed). Its ``8_revision.def`` and ``8_revision.v`` have the sums of section The ECO, every figure of sign-off's report equals the first clone's but the ``rtl`` check's simulation time, and ``runs/signoff.csv`` was left unchanged again.
+
 CI
 ==
 
@@ -235,7 +240,7 @@ CI
 Not Run and Unchecked
 =====================
 
-* The two invocations: the layout was built on commit 699ed32 and signed off by ``make signoff`` on commit 7786447 in the same clone, because the stage inputs up to ``8_revision`` are equal at both commits (section Run). ``make signoff`` from an empty build folder on commit 7786447 was not run as one invocation.
+* The first clone's two invocations are backed by the second clone's single one (section One Invocation).
 * ``make signoff-base`` (release 1.1's configuration on ``7_eco``) was not run; ``7_eco``'s DEF and netlist equal R10's, which signed it off.
 * ``make eco-fault`` was not run again; R13 ran it.
 * The vectors run at LANES = 8 (its files hold the conflict counts of LANES = 4), and synthesis, layout or sign-off at LANES = 8, which is not a delivered build.

@@ -8,7 +8,7 @@ The picture is the routed design of release 1.1 (run R10, commit f710306), with 
 
 ## Status
 
-**Release 1.2 is commit 7786447. Status: signed off (SIGNOFF PASS).** Release 1.2 adds the read-only REVISION register (offset 0x03C; bits 23:16 give LANES, the grid updates per cycle, so the delivered LANES = 4 build reads 0x0004_0102) as an ECO on release 1.1's routed database `7_eco`: the RTL and testbench changes are patches in `eco/revision/`, the change is a nine-cell script on the routed database (`eco/revision/eco.tcl`), and it is signed off by its own configuration `signoff/csu_revision.toml`, with release 1.1's limits and a `[frozen]` table (doc/specification.rst, section Releases and ECOs). Run R14 (runs/r14_release.rst), in a fresh clone with an empty HOME and an empty build folder, built release 1.1's database from synthesis to `7_eco`, whose DEF and netlist have R10's SHA-256 sums, and the ECO (1 h 15 min), and then ran `make signoff` on commit 7786447 in the same clone, whose stages up to the ECO have the same inputs: it synthesised the patched RTL, ran every sign-off step and ended `signoff: 18 passed, 0 failed` with `SIGNOFF PASS csu_revision: 30 passed; not applicable: antenna, rebuilt, levels, record` (48 min). `signoff run signoff/csu_revision.toml --release` in the same run ended `SIGNOFF PASS csu_revision: 31 passed; not applicable: antenna, rebuilt, levels`, and `make handoff`, `make handoff-check` and `make handoff-check-fault` on the ECO's database passed. At LANES = 4 the patched synthesis is release 1.2's netlist and the ECO its nine cells; the bench reads LANES in bits 23:16 at LANES = 4 and, on copies built at LANES = 8, at LANES = 8 (`make revision-lanes8`). Frozen figures against `7_eco` (sign-off's `frozen` check): 9 cells added, 0 moved, 0 removed, 0 resized, 211 nets rerouted, and no change of ports, pins, pin order, outline, clock tree or placement. Of the 211 nets, 26 have new wires (the 23 that the ECO cut or added and 3 neighbours); the other 185 are clock trunk nets whose wires are unchanged but now read `TAPER` after the route. Detailed routing of the ECO left 38, 4, 4 and 0 violations (12 min 8 s). Setup slack is +30.6 ps at SS and hold slack +2.7 ps at SS and +5.2 ps at FF in both modes (R10: +30.6, +2.2 and +5.2). The abstract (LEF) and pins equal release 1.1's. The ECO stage's routing converges since detailed routing keeps the clock trunk nets' wires (runs/r11_eco_route.rst); R10's own ECO case, rerun with that fix, routed to zero violations too.
+**Release 1.2 is commit 7786447. Status: signed off (SIGNOFF PASS).** Release 1.2 adds the read-only REVISION register (offset 0x03C; bits 23:16 give LANES, the grid updates per cycle, so the delivered LANES = 4 build reads 0x0004_0102) as an ECO on release 1.1's routed database `7_eco`: the RTL and testbench changes are patches in `eco/revision/`, the change is a nine-cell script on the routed database (`eco/revision/eco.tcl`), and it is signed off by its own configuration `signoff/csu_revision.toml`, with release 1.1's limits and a `[frozen]` table (doc/specification.rst, section Releases and ECOs). Run R14 (runs/r14_release.rst), in a fresh clone with an empty HOME and an empty build folder, built release 1.1's database from synthesis to `7_eco`, whose DEF and netlist have R10's SHA-256 sums, and the ECO (1 h 15 min), and then ran `make signoff` on commit 7786447 in the same clone, whose stages up to the ECO have the same inputs: it synthesised the patched RTL, ran every sign-off step and ended `signoff: 18 passed, 0 failed` with `SIGNOFF PASS csu_revision: 30 passed; not applicable: antenna, rebuilt, levels, record` (48 min). `signoff run signoff/csu_revision.toml --release` in the same run ended `SIGNOFF PASS csu_revision: 31 passed; not applicable: antenna, rebuilt, levels`, and `make handoff`, `make handoff-check` and `make handoff-check-fault` on the ECO's database passed. `make signoff` ran again on commit 7786447 as one invocation in a second fresh clone (2 h 10 min) with the same summary, verdict and `8_revision` DEF and netlist. At LANES = 4 the patched synthesis is release 1.2's netlist and the ECO its nine cells; the bench reads LANES in bits 23:16 at LANES = 4 and, on copies built at LANES = 8, at LANES = 8 (`make revision-lanes8`). Frozen figures against `7_eco` (sign-off's `frozen` check): 9 cells added, 0 moved, 0 removed, 0 resized, 211 nets rerouted, and no change of ports, pins, pin order, outline, clock tree or placement. Of the 211 nets, 26 have new wires (the 23 that the ECO cut or added and 3 neighbours); the other 185 are clock trunk nets whose wires are unchanged but now read `TAPER` after the route. Detailed routing of the ECO left 38, 4, 4 and 0 violations (12 min 8 s). Setup slack is +30.6 ps at SS and hold slack +2.7 ps at SS and +5.2 ps at FF in both modes (R10: +30.6, +2.2 and +5.2). The abstract (LEF) and pins equal release 1.1's. The ECO stage's routing converges since detailed routing keeps the clock trunk nets' wires (runs/r11_eco_route.rst); R10's own ECO case, rerun with that fix, routed to zero violations too.
 
 **Release 1.1 is commit e0ee03e. Status: signed off (SIGNOFF PASS), with three of its own power and area targets missed.** Release 1.1 recovers standard-cell power and area of release 1.0 at the same RTL, outline, pins, clocks, constraints and limits. Its tree stage builds the clock trees of smaller buffers, balances the gated branches against each other and repairs hold with the kit's delay cell (runs/r9_tree_trials.rst). Run R10 (runs/r10_release.rst) built it in two fresh clones with empty HOME folders: `make signoff` on commit efea814 built the block to the finish stage, where one path missed hold by 0.25 ps, and the ECO stage's placement and routing repair did not converge. Commit f710306 added the ECO stage's delay-cell swap, and `make signoff` ran again in a fresh clone of it with the first clone's build folder, whose stages up to the finish have the same inputs at both commits. It swapped one buffer, kept every wire, and ended `SIGNOFF PASS csu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Every project script passed but the clock report, which failed on a fault of its own and passed at SS, TT and FF after its fix (commit 98a10aa). On commit bcfb102, which adds only the recorded figures and the pending rows, `signoff run signoff/csu.toml --release` ended `SIGNOFF PASS csu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. `make handoff`, `make handoff-check` and `make handoff-check-fault` built the views into `build/handoff/` and read them back (HANDOFF-CHECK PASS, and every fault caught). The release commit e0ee03e is f710306 with the figures recorded in `runs/signoff.csv`, the missed targets in `signoff/pending` and the clock report's fix. The missed targets are in the table of release targets below.
 
